@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module chk_engine #(
-  parameter int POSITIONS = 16
+  parameter int POSITIONS = eng_pkg::POSITIONS
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -1,8 +1,11 @@
 // ----------------------------------------------------------------------
-// eng_pkg.sv   Engine chunk tag type
+// eng_pkg.sv   Engine sizing parameter and chunk tag
 // ----------------------------------------------------------------------
 
 package eng_pkg;
+
+  // Byte positions hashed per cycle (8 or 16)
+  localparam int POSITIONS = 16;
 
   // Chunk tag
   typedef struct packed {

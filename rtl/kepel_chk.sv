@@ -2,9 +2,7 @@
 // kepel_chk.sv   Kepel-CHK chunker top level
 // ----------------------------------------------------------------------
 
-module kepel_chk #(
-  parameter int POSITIONS = 16
-) (
+module kepel_chk (
   // South edge
   input  logic [511:0] in_data,
   output logic [511:0] out_data,
@@ -45,6 +43,9 @@ module kepel_chk #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [47:0]  scan_out
 );
+
+  // Hardened engines take their size from the package, never by override
+  localparam int POSITIONS = eng_pkg::POSITIONS;
 
   localparam int STAGE_WIDTH = 5 + 6 + 32 + 32 + 512;
 
@@ -402,9 +403,7 @@ module kepel_chk #(
   logic [59:0] cmt_length;
   logic [3:0]  cmt_free;
 
-  chk_engine #(
-    .POSITIONS (POSITIONS)
-  ) u_engine0 (
+  chk_engine u_engine0 (
     .clk           (core_clk),
     .rst_n         (core_path_rst_n),
     .test_mode     (test_mode),
@@ -437,9 +436,7 @@ module kepel_chk #(
     .cmt_free      (cmt_free[0])
   );
 
-  chk_engine #(
-    .POSITIONS (POSITIONS)
-  ) u_engine1 (
+  chk_engine u_engine1 (
     .clk           (core_clk),
     .rst_n         (core_path_rst_n),
     .test_mode     (test_mode),
@@ -472,9 +469,7 @@ module kepel_chk #(
     .cmt_free      (cmt_free[1])
   );
 
-  chk_engine #(
-    .POSITIONS (POSITIONS)
-  ) u_engine2 (
+  chk_engine u_engine2 (
     .clk           (core_clk),
     .rst_n         (core_path_rst_n),
     .test_mode     (test_mode),
@@ -507,9 +502,7 @@ module kepel_chk #(
     .cmt_free      (cmt_free[2])
   );
 
-  chk_engine #(
-    .POSITIONS (POSITIONS)
-  ) u_engine3 (
+  chk_engine u_engine3 (
     .clk           (core_clk),
     .rst_n         (core_path_rst_n),
     .test_mode     (test_mode),
