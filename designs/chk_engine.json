@@ -1,0 +1,90 @@
+{
+  "top": "chk_engine",
+  "files": [
+    "rtl/eng_gear_pkg.sv",
+    "rtl/eng_pkg.sv",
+    "rtl/eng_buf_ram.sv",
+    "rtl/eng_buffer.sv",
+    "rtl/eng_hash.sv",
+    "rtl/eng_match.sv",
+    "rtl/eng_cut.sv",
+    "rtl/eng_list.sv",
+    "rtl/eng_ctrl.sv",
+    "rtl/chk_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7092,
+      "target_ns": 0.7092
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kepel_chk_tb",
+    "files": [
+      "rtl/chk_sync.sv",
+      "rtl/chk_sync_rst.sv",
+      "rtl/chk_pipe_reg.sv",
+      "rtl/chk_fifo_ram.sv",
+      "rtl/chk_emit_ram.sv",
+      "rtl/chk_pll.sv",
+      "rtl/chk_clkrst.sv",
+      "rtl/chk_regs.sv",
+      "rtl/chk_ingress.sv",
+      "rtl/chk_dispatch.sv",
+      "rtl/chk_commit_fifo.sv",
+      "rtl/chk_commit_list.sv",
+      "rtl/chk_commit_step.sv",
+      "rtl/chk_commit.sv",
+      "rtl/chk_emit.sv",
+      "rtl/chk_out_stage.sv",
+      "rtl/chk_egress.sv",
+      "rtl/kepel_chk.sv",
+      "tb/kepel_chk_tb_pkg.sv",
+      "tb/kepel_chk_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_engine0",
+    "plusargs": [
+      "+test=workload",
+      "+test=small_objects",
+      "+test=fixed_16448",
+      "+test=fixed_18000",
+      "+test=periodic",
+      "+test=refusal",
+      "+test=resets",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=deadlock",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/chunker.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/chk_engine.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,173 @@
+# ----------------------------------------------------------------------
+# kepel_chk.toml   Sign-off configuration of the Kepel-CHK top level
+# ----------------------------------------------------------------------
+
+include = "signoff/kepel_chk.limits.toml"
+design  = "designs/kepel_chk.json"
+
+[files]
+synth = "build/kepel_chk/synth.v"
+def   = "build/kepel_chk/final.def"
+gds   = "build/kepel_chk/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kepel_chk.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kepel_chk.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets in shift and of the test interface
+# ----------------------------------------------------------------------
+
+# South interfaces keep their functional budgets in shift
+[[timing.port]]
+name      = "in_ready"
+modes     = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name     = "out_ready"
+modes    = ["shift"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name     = "dsc_ready"
+modes    = ["shift"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name     = "in_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "dsc_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.45]
+
+# Register port
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan chains, 3 ns of the tester's 10 ns cycle; in functional operation
+# the inputs are held and only the outputs switch.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# FIFO register files, with a model of the kit macro's own pins
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+
+# Emission ring
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["views/fakeram7_256x256.sv"]
+
+# Engine buffers, inside the hardened engines
+[[macro]]
+name  = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+# PLL black box, views from its data sheet
+[[macro]]
+name  = "chk_pll"
+lef   = "views/chk_pll.lef"
+lib   = { slow = "views/chk_pll_ss.lib", typical = "views/chk_pll_tt.lib", fast = "views/chk_pll_ff.lib" }
+model = ["views/chk_pll_model.sv"]
+
+# Engine partition, hardened and signed off at its own level
+[[macro]]
+name = "chk_engine"
+lef  = "build/chk_engine/abstract/chk_engine.lef"
+gds  = "build/chk_engine/final.gds"
+lib  = { slow = "build/chk_engine/abstract/chk_engine_SS.lib", typical = "build/chk_engine/abstract/chk_engine_TT.lib", fast = "build/chk_engine/abstract/chk_engine_FF.lib" }
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# Reset ports and the reference-domain terms that hold the core reset
+# (divider sequence, reference reset) reach only reset synchronizers.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n", "ref_rst_n", "u_clkrst.core_hold", "u_clkrst.u_ref_rst.rst_n"]
+reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain"
+
+# PLL lock flag
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkrst.u_pll"]
+reason = "the PLL's lock flag is asynchronous to REF and is synchronized on ref_clk"
+
+# FIFO pointers in Gray code
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.write_gray", "u_ingress.read_gray", "u_egress.write_gray", "u_egress.read_gray",
+          "u_egress.desc_write_gray", "u_egress.desc_read_gray"]
+reason = "Gray pointers of the ingress, egress and descriptor FIFOs change one bit at a time"
+
+# Status counts in Gray code
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.drop_count_gray", "u_egress.abort_count_gray"]
+reason = "saturating drop and abort counts are sent in Gray code to the register domain"
+
+# Levels and handshakes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.shadow_req", "u_regs.shadow_ack", "u_regs.shadow_loaded", "u_clkrst.u_core_rst.rst_n"]
+reason = "four-phase shadow handshake, shadow loaded flag and core reset status are levels"
+
+# Configuration shadow
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.send_strict", "u_regs.send_loose"]
+reason = "the mask pair is held while the request crosses and is taken on the synchronized request"
+
+# Descriptor words
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress.desc_storage"]
+reason = "a descriptor word is written before its write pointer crosses and is read only behind the synchronized pointer"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
