@@ -147,7 +147,9 @@ set reset_ports [get_ports {core_rst_n fab_rst_n ref_rst_n}]
 set_max_delay 709 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# LOCK is asynchronous to REF and enters a two-flop synchronizer on ref_clk
+# LOCK comes from the lock detector and is asynchronous to REF, although
+# the PLL's view hangs it on REF. It enters a two-flop synchronizer on
+# ref_clk, so bound it as a crossing and drop its hold check.
 set_max_delay 709 -ignore_clock_latency -through [get_pins $pll/LOCK]
 set_false_path -hold -through [get_pins $pll/LOCK]
 

@@ -84,7 +84,8 @@
       "+test=framing",
       "+test=deadlock",
       "+test=vectors"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/chunker.py",

@@ -577,7 +577,8 @@ def check_chains(level, design, masters, settings, target, report):
     if loose:
         problems.append("%d scan flops on no chain (%s)" % (len(loose), " ".join(loose[:2])))
     report.item("scan_chains", not problems, "%d chains of %d to %d flops, one clock each, at most %d" % (
-        len(plan), min(lengths or [0]), max(lengths or [0]), target["chain_limit"]) if not problems else "; ".join(problems[:4]))
+        len(plan), min(lengths or [0]), max(lengths or [0]), target["chain_limit"]) if not problems
+        else "%d faults: %s" % (len(problems), "; ".join(problems[:4])))
 
 
 # ======================================================================
