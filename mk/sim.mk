@@ -17,20 +17,24 @@ SIM_BENCH    := tb/kepel_chk_tb_pkg.sv tb/kepel_chk_tb.sv
 SIM_FILES    := $(SIM_RTL) $(SIM_VIEWS) $(SIM_BENCH)
 SIM_BINARY   := $(SIM_DIR)/verilator/$(SIM_TOP)
 
-# A run passes when the last line that the bench prints is BENCH PASS and
-# no BENCH FAIL came before it. Verilator's closing lines start with a dash.
+# A run passes when the simulator exits with 0, the last line that the
+# bench prints is BENCH PASS and no BENCH FAIL came before it. The exit
+# status catches the design's own assertions. Verilator's closing lines
+# start with a dash.
 SIM_CHECK = last=$$(grep -v '^- ' $$log | tail -n 1); \
-  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+  if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
     echo "PASS $$test ($$ms ms)"; \
   else \
-    echo "FAIL $$test ($$ms ms): $$(grep -m 1 -E 'ERROR|%Error|BENCH FAIL' $$log)"; failed=1; \
+    echo "FAIL $$test ($$ms ms, exit $$status): $$(grep -m 1 -E 'ERROR|%Error|Assertion|BENCH FAIL' $$log)"; failed=1; \
   fi
 
 .PHONY: sim sim-build sim-four-state
 
+# The design's immediate assertions are compiled in, so a decision later
+# than the round trip or a cut FIFO overrun stops the run.
 $(SIM_BINARY): $(SIM_FILES)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module $(SIM_TOP) \
+	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps --top-module $(SIM_TOP) \
 	  -Mdir $(@D) -o $(SIM_TOP) -j $(SIM_JOBS) $(SIM_FILES) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || { tail -n 20 $(SIM_DIR)/verilator.log; exit 1; }
 
@@ -43,6 +47,7 @@ sim: $(SIM_BINARY)
 	  log=$(SIM_DIR)/$$test.log; \
 	  start=$$(date +%s%N); \
 	  $(SIM_BINARY) +test=$$test +seed=$(SIM_SEED) > $$log 2>&1; \
+	  status=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  $(SIM_CHECK); \
 	done; \
@@ -60,6 +65,7 @@ sim-four-state:
 	  start=$$(date +%s%N); \
 	  $(SIM_FOUR_STATE) -f $(SIM_DIR)/files.f --top $(SIM_TOP) --seed $(SIM_SEED) \
 	    +test=$$test +seed=$(SIM_SEED) > $$log 2>&1; \
+	  status=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  $(SIM_CHECK); \
 	done; \

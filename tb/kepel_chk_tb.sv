@@ -35,6 +35,21 @@ module kepel_chk_tb;
   localparam int     REFUSAL_LENGTH     = 49152;
   localparam longint BACKPRESSURE_BYTES = 400000;
   localparam int     DEADLOCK_COUNT     = 8;
+  localparam int     F1_COUNT           = 2;
+  localparam int     F1_LENGTH          = 40000;
+  localparam int     F2_LENGTH          = 52152;
+  localparam int     F2_SPACING         = 1100;
+  localparam int     FILLER_LENGTH      = 6000;
+  localparam int     F3_COUNT           = 6;
+  localparam int     F3_TAIL_LOW        = 4000;
+  localparam int     F3_TAIL_HIGH       = 8000;
+  localparam int     F3_AFTER           = 10;
+  localparam int     F4_COUNT           = 2;
+  localparam int     F4_SMALL           = 6;
+  localparam int     HOLD_CYCLES        = 3000;
+  localparam int     HELD_LENGTH        = 20000;
+  localparam int     HELD_SPACING       = 1100;
+  localparam int     HELD_BEATS         = 40;
   localparam real    DEADLOCK_LIMIT_NS  = 60000.0;
   localparam real    DRAIN_LIMIT_NS     = 40000.0;
   localparam real    WATCHDOG_NS        = 150000.0;
@@ -642,6 +657,13 @@ module kepel_chk_tb;
     end
   end
 
+  // Fabric cycles the ingress has held a beat without in_ready
+  int in_stall_cycles = 0;
+
+  always @(negedge fab_clk) begin : ingress_stall
+    in_stall_cycles = in_valid === 1'b1 && in_ready !== 1'b1 ? in_stall_cycles + 1 : 0;
+  end
+
   // ------------------------------------------------------------------
   // Reset control and port checks in reset
   // ------------------------------------------------------------------
@@ -897,6 +919,59 @@ module kepel_chk_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Objects with placed hits
+  // ------------------------------------------------------------------
+
+  // A loose hit every spacing bytes from one byte to another, every
+  // ratio-th of them strict (ratio 0: none)
+  function automatic void plan_hits(ref int at [$], ref bit strict_hit [$], input int from, input int to,
+                                    input int spacing, input int ratio);
+    int count;
+    count = 0;
+    for (int position = from; position <= to; position += spacing) begin
+      at.push_back(position);
+      strict_hit.push_back(ratio != 0 && count % ratio == 0);
+      count++;
+    end
+  endfunction
+
+  function automatic kepel_chk_tb_object planned_object(input int length, input int at [$], input bit strict_hit [$]);
+    kepel_chk_tb_object item;
+    item = new_object(length);
+    if (!item.fill_planned(at, strict_hit, DEFAULT_STRICT, DEFAULT_LOOSE)) begin
+      fail($sformatf("no content found with the %0d planned hits of a %0d-byte object", at.size(), length));
+    end
+    item.set_masks(DEFAULT_STRICT, DEFAULT_LOOSE);
+    return item;
+  endfunction
+
+  // Loose hits every `spacing` bytes from a byte on, every ratio-th of
+  // them strict, after optional strict hits every `lead` bytes up to
+  // `lead_to`. The start of the pattern is moved until the segment at
+  // `segment` shares no cut with the object's true sequence, so its
+  // overflowed list is refused and re-run.
+  function automatic kepel_chk_tb_object offset_object(input int length, input int segment, input int lead,
+                                                       input int lead_to, input int spacing, input int ratio);
+    kepel_chk_tb_object item;
+    int                 at [$];
+    bit                 strict_hit [$];
+    int                 first;
+    int                 period;
+    period = ratio == 0 ? spacing : spacing * ratio;
+    first = random_range(0, period - 1);
+    for (int shift = 0; shift < period; shift += 5) begin
+      at.delete();
+      strict_hit.delete();
+      if (lead != 0) plan_hits(at, strict_hit, lead - 1, lead_to, lead, 1);
+      plan_hits(at, strict_hit, lead_to + 40 + (first + shift) % period, length - 1, spacing, ratio);
+      item = planned_object(length, at, strict_hit);
+      if (item.shared_cuts(segment, 0) == 0 && item.overflows(0) != 0) return item;
+    end
+    fail($sformatf("no hit pattern found whose segment at byte %0d misses the true cuts", segment));
+    return item;
+  endfunction
+
+  // ------------------------------------------------------------------
   // Start-up
   // ------------------------------------------------------------------
 
@@ -984,6 +1059,7 @@ module kepel_chk_tb;
   // A forced refusal and a long output stall, then the sustained rate
   task automatic run_refusal();
     kepel_chk_tb_object record;
+    kepel_chk_tb_object shifted [F1_COUNT];
     in_gap_percent = 0;
     queue_workload(REFUSAL_BEFORE, 256, 65536);
     queue_workload(REFUSAL_AFTER, 256, 262144);
@@ -1003,6 +1079,23 @@ module kepel_chk_tb;
     note($sformatf("record-periodic object 0x%08h delivered in %0d chunks, %0d of %0d segment lists overflow", record.id,
                    record.cuts[0].size(), record.overflows(0), (record.length + CHUNK_MAX - 1) / CHUNK_MAX));
 
+    // Case F1: the second segment's true cuts sit one strict hit from the
+    // engine's own, so the walk of its overflowed list meets none in four
+    // steps and the decision comes at the last cycle the round trip allows.
+    // A design that accepted the list would emit the engine's own cuts.
+    in_pause = 1'b1;
+    while (in_current != null) @(negedge fab_clk);
+    for (int i = 0; i < F1_COUNT; i++) begin
+      shifted[i] = offset_object(F1_LENGTH, CHUNK_MAX, 0, 0, 150, 4);
+      send_queue.push_front(shifted[i]);
+    end
+    in_pause = 1'b0;
+    foreach (shifted[i]) begin
+      while (!shifted[i].out_done) @(negedge fab_clk);
+      note($sformatf("F1 object 0x%08h delivered in %0d chunks, none shared with the engine's own in its second segment",
+                     shifted[i].id, shifted[i].cuts[0].size()));
+    end
+
     // Output stall that fills the ring
     out_hold_low = 1'b1;
     wait_fab(3000);
@@ -1014,6 +1107,10 @@ module kepel_chk_tb;
 
   // Descriptor stall and random output back-pressure
   task automatic run_backpressure();
+    kepel_chk_tb_object item;
+    kepel_chk_tb_object filler;
+    int                 none [$];
+    bit                 no_hits [$];
     in_gap_percent = 20;
     out_ready_percent = 70;
     dsc_ready_percent = 80;
@@ -1024,6 +1121,48 @@ module kepel_chk_tb;
     dsc_hold_low = 1'b0;
     note("dsc_ready released after 2,000 cycles");
     wait_drain(DRAIN_LIMIT_NS, "backpressure");
+    filler = planned_object(FILLER_LENGTH, none, no_hits);
+    in_gap_percent = 0;
+    out_ready_percent = 100;
+    dsc_ready_percent = 100;
+
+    // Case F2: with out_ready low, two segments of 1,100-byte chunks fill
+    // the commit unit's cut FIFO, and the third segment's overflowed list
+    // must wait at its turn for four free entries. An object without hits
+    // goes first and fills the egress, so the emission takes none of
+    // those cuts. A walk that started anyway would lose cuts or break
+    // their order.
+    out_hold_low = 1'b1;
+    send(filler);
+    item = offset_object(F2_LENGTH, 2 * CHUNK_MAX, F2_SPACING, 2 * CHUNK_MAX - 1, 150, 4);
+    send(item);
+    wait_sent();
+    wait_fab(HOLD_CYCLES);
+    out_hold_low = 1'b0;
+    wait_drain(DRAIN_LIMIT_NS, "backpressure, case F2");
+    note($sformatf("F2 object 0x%08h delivered in %0d chunks", item.id, item.cuts[0].size()));
+
+    // Case F4: segments of sixteen 1 KiB chunks behind an object without
+    // hits, with out_ready low, and small objects that fill the younger
+    // slots. The list of an accepted segment is read out while the cut
+    // FIFO is full and the same engine's younger list is waiting for its
+    // credit. A credit returned with the accept would let that list
+    // overwrite the one being read.
+    out_hold_low = 1'b1;
+    send(planned_object(FILLER_LENGTH, none, no_hits));
+    for (int i = 0; i < F4_COUNT; i++) begin
+      int at [$];
+      bit strict_hit [$];
+      plan_hits(at, strict_hit, CHUNK_MIN - 1, CHUNK_MAX - 1, CHUNK_MIN, 1);
+      item = planned_object(CHUNK_MAX, at, strict_hit);
+      if (item.cuts[0].size() != CHUNK_MAX / CHUNK_MIN) fail($sformatf("F4 object has %0d chunks", item.cuts[0].size()));
+      send(item);
+    end
+    for (int i = 0; i < F4_SMALL; i++) send(new_object(2048));
+    wait_sent();
+    wait_fab(HOLD_CYCLES);
+    out_hold_low = 1'b0;
+    wait_drain(DRAIN_LIMIT_NS, "backpressure, case F4");
   endtask
 
   // An object whose first chunk ends at a strict hit with the given length
@@ -1087,10 +1226,38 @@ module kepel_chk_tb;
 
   // Refusals on every segment: a 4-bit loose mask overflows every list
   task automatic run_deadlock();
+    kepel_chk_tb_object item;
     apply_masks(DEADLOCK_STRICT, DEADLOCK_LOOSE);
     for (int i = 0; i < DEADLOCK_COUNT; i++) send(new_object(45056));
     wait_drain(DEADLOCK_LIMIT_NS, "deadlock");
     apply_masks(DEFAULT_STRICT, DEFAULT_LOOSE);
+
+    // Case F3: objects of a full segment and a short one, with loose hits
+    // every 60 bytes, so that every short segment overflows its list and
+    // is refused. out_ready and dsc_ready stay low until the emission ring
+    // and the ingress are full, so an engine hashes a younger slot that
+    // cannot be completed while its older segment is refused. Only
+    // pre-empting the younger slot lets the re-run through, and everything
+    // must drain within the limit once the ports are released.
+    for (int i = 0; i < F3_COUNT; i++) begin
+      item = offset_object(CHUNK_MAX + random_range(F3_TAIL_LOW, F3_TAIL_HIGH), CHUNK_MAX, 0, 0, 60, 0);
+      send(item);
+    end
+    out_hold_low = 1'b1;
+    dsc_hold_low = 1'b1;
+    while (in_stall_cycles < 500) @(negedge fab_clk);
+    wait_fab(2000);
+    out_hold_low = 1'b0;
+    dsc_hold_low = 1'b0;
+    note("out_ready and dsc_ready released 2,000 cycles after the ingress stalled");
+
+    // Then the same content streams on, so that re-runs hold the ring
+    // full of undecided segments behind the one being refused
+    for (int i = 0; i < F3_AFTER; i++) begin
+      item = offset_object(random_range(CHUNK_MAX + F3_TAIL_LOW, 3 * CHUNK_MAX), CHUNK_MAX, 0, 0, 60, 0);
+      send(item);
+    end
+    wait_drain(DEADLOCK_LIMIT_NS, "deadlock, case F3");
   endtask
 
   // Cuts from the reference model's generator
@@ -1307,6 +1474,27 @@ module kepel_chk_tb;
     pulse_resets(1'b1, 1'b0, 1'b0, 100);
     in_pause = 1'b0;
     wait_drain(DRAIN_LIMIT_NS, "core reset, first cycle after");
+
+    // Core reset with chunks held behind out_ready: their descriptors are
+    // queued but must never be delivered, and the object is closed by an
+    // abort that counts only the bytes delivered
+    begin
+      int at [$];
+      bit strict_hit [$];
+      plan_hits(at, strict_hit, HELD_SPACING - 1, HELD_LENGTH - 1, HELD_SPACING, 1);
+      item = planned_object(HELD_LENGTH, at, strict_hit);
+    end
+    send(item);
+    send(new_object(3000));
+    while (item.out_beats < HELD_BEATS) @(negedge fab_clk);
+    out_hold_low = 1'b1;
+    wait_fab(500);
+    pulse_resets(1'b1, 1'b0, 1'b0, 100);
+    out_hold_low = 1'b0;
+    wait_core_ready("core reset, descriptors held");
+    send(new_object(3000));
+    wait_drain(DRAIN_LIMIT_NS, "core reset, descriptors held");
+    if (!item.abort_seen) fail($sformatf("object 0x%08h: no abort descriptor after a core reset cut its output", item.id));
 
     // Fabric reset alone in the middle of an object; the bridge starts a
     // new object in the first cycle after it

@@ -66,9 +66,15 @@ package kepel_chk_tb_pkg;
   // ------------------------------------------------------------------
 
   bit [31:0] gear_word [256];
+  bit [7:0]  gear_bucket [256][$];
 
+  // Bytes grouped by the top byte of their gear word, to find a byte
+  // whose word falls in a given range
   function automatic void gear_load();
-    for (int value = 0; value < 256; value++) gear_word[value] = gear(8'(value));
+    for (int value = 0; value < 256; value++) begin
+      gear_word[value] = gear(8'(value));
+      gear_bucket[gear_word[value][31:24]].push_back(8'(value));
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -157,6 +163,139 @@ package kepel_chk_tb_pkg;
 
     function void fill_constant(input bit [7:0] value);
       for (int i = 0; i < length; i++) data[i] = value;
+    endfunction
+
+    // Hash of the 32 bytes that end at a byte
+    function bit [31:0] hash_at(input int index);
+      bit [31:0] hash;
+      hash = 0;
+      for (int i = (index > 31 ? index - 31 : 0); i <= index; i++) hash = (hash << 1) + gear_word[data[i]];
+      return hash;
+    endfunction
+
+    // Choose the two bytes that end at a byte so that its hash is a
+    // strict hit, or a loose hit that is not strict. The masks must be
+    // runs of top bits, so a hit is a hash below 2^(32 - bits).
+    function bit place_hit(input int index, input bit strict_hit, input bit [31:0] strict, input bit [31:0] loose);
+      bit [31:0] low;
+      bit [31:0] width;
+      bit [31:0] prior;
+      bit [31:0] partial;
+      bit [31:0] need;
+      int        first;
+      low = strict_hit ? 32'd0 : ~strict + 32'd1;
+      width = (strict_hit ? ~strict + 32'd1 : ~loose + 32'd1) - low;
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        prior = index >= 2 ? hash_at(index - 2) : 32'd0;
+        if ((prior & loose) == 0) begin
+          data[index - 2] = 8'(random_word());
+          continue;
+        end
+        first = random_range(0, 255);
+        for (int step = 0; step < 256; step++) begin
+          bit [7:0] upper;
+          upper = 8'(first + step);
+          partial = (prior << 1) + gear_word[upper];
+          need = 32'd0 - (partial << 1);
+          if ((partial & loose) == 0) continue;
+          for (int side = 0; side < 2; side++) begin
+            bit [7:0] top;
+            top = side == 0 ? 8'((need + low) >> 24) : 8'((need + low + width - 32'd1) >> 24);
+            foreach (gear_bucket[top][k]) begin
+              if (gear_word[gear_bucket[top][k]] - need - low < width) begin
+                data[index - 1] = upper;
+                data[index] = gear_bucket[top][k];
+                return 1'b1;
+              end
+            end
+          end
+        end
+        if (index >= 2) data[index - 2] = 8'(random_word());
+      end
+      return 1'b0;
+    endfunction
+
+    // Random content with hits only where planned. Stray hits are
+    // cleared before the hits are placed, and those that placing makes
+    // after a placed hit are cleared again by changing their own byte,
+    // which leaves the placed hits alone.
+    function bit clear_hits(input bit planned [], input bit [31:0] loose);
+      bit [31:0] hash;
+      hash = 0;
+      for (int i = 0; i < length; i++) begin
+        hash = (hash << 1) + gear_word[data[i]];
+        if (planned[i]) continue;
+        for (int tries = 0; tries < 64 && (hash & loose) == 0; tries++) begin
+          for (int k = i; k < i + 32 && k < length; k++) if (planned[k]) return 1'b0;
+          data[i] = 8'(random_word());
+          hash = hash_at(i);
+        end
+        if ((hash & loose) == 0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function bit fill_planned(input int at [$], input bit strict_hit [$], input bit [31:0] strict, input bit [31:0] loose);
+      bit        none [];
+      bit        planned [];
+      bit        want_strict [];
+      bit [31:0] hash;
+      bit        good;
+      none = new[length];
+      planned = new[length];
+      want_strict = new[length];
+      foreach (at[i]) begin
+        planned[at[i]] = 1'b1;
+        want_strict[at[i]] = strict_hit[i];
+      end
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        fill_random();
+        good = clear_hits(none, loose);
+        foreach (at[i]) good &= place_hit(at[i], strict_hit[i], strict, loose);
+        good &= clear_hits(planned, loose);
+        hash = 0;
+        for (int i = 0; i < length && good; i++) begin
+          hash = (hash << 1) + gear_word[data[i]];
+          if (planned[i]) good = (hash & loose) == 0 && ((hash & strict) == 0) == want_strict[i];
+          else good = (hash & loose) != 0;
+        end
+        if (good) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // The engine's own cuts in the segment that starts at a byte: its
+    // chunk starts there, and only the object's last byte is forced
+    function void own_cuts(input int start, input int index, output int result [$]);
+      bit [31:0] hash;
+      int        count;
+      int        stop;
+      result.delete();
+      stop = start + CHUNK_MAX < length ? start + CHUNK_MAX : length;
+      count = 0;
+      for (int i = start; i < stop; i++) begin
+        hash = hash_at(i);
+        count++;
+        if ((count >= CHUNK_MIN && count < CHUNK_STRICT && (hash & strict_mask[index]) == 0) ||
+            (count >= CHUNK_STRICT && count < CHUNK_MAX && (hash & loose_mask[index]) == 0) ||
+            count == CHUNK_MAX || i == length - 1) begin
+          result.push_back(i);
+          count = 0;
+        end
+      end
+    endfunction
+
+    // True cuts of a segment that the engine's own sequence also has
+    function int shared_cuts(input int start, input int index);
+      int own [$];
+      int count;
+      own_cuts(start, index, own);
+      count = 0;
+      foreach (own[i]) begin
+        if (own[i] == length - 1) continue;
+        foreach (cuts[index][k]) if (cuts[index][k] == own[i]) count++;
+      end
+      return count;
     endfunction
 
     // Chunking rule: byte i ends a chunk of n bytes when it is a strict
