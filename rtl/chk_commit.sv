@@ -4,7 +4,8 @@
 
 module chk_commit #(
   parameter int ENGINES   = 4,
-  parameter int LIST      = 80,
+  parameter int HITS      = 64,
+  parameter int CUTS      = 17,
   parameter int TABLE     = 8,
   parameter int CUT_DEPTH = 32,
   parameter int GROUPS    = 8
@@ -80,24 +81,26 @@ module chk_commit #(
   // List buffers
   // ------------------------------------------------------------------
 
+  localparam int HW = $clog2(HITS + 1);
+  localparam int KW = $clog2(CUTS + 1);
+
   logic [ENGINES-1:0]                 list_clear;
-  logic [ENGINES-1:0]                 list_clear_flags;
   logic [ENGINES-1:0]                 list_done;
   logic [ENGINES-1:0]                 list_overflow;
   logic [ENGINES-1:0]                 list_obj_last;
   logic [ENGINES-1:0][13:0]           list_seg_last;
   logic [ENGINES-1:0][13:0]           list_last_hit;
-  logic [ENGINES-1:0][LIST-1:0][13:0] list_offset;
-  logic [ENGINES-1:0][LIST-1:0]       list_cut;
-  logic [ENGINES-1:0][LIST-1:0]       list_hit;
-  logic [ENGINES-1:0][LIST-1:0]       list_strict;
-  logic [ENGINES-1:0][LIST-1:0][14:0] list_next_strict;
-  logic [ENGINES-1:0][LIST-1:0][14:0] list_next_hit;
-  logic [ENGINES-1:0][LIST-1:0][13:0] list_next_cut;
+  logic [ENGINES-1:0][HW-1:0]         list_hit_count;
+  logic [ENGINES-1:0][HITS-1:0][13:0] list_hit_offset;
+  logic [ENGINES-1:0][HITS-1:0]       list_hit_strict;
+  logic [ENGINES-1:0][HITS-1:0]       list_hit_cut;
+  logic [ENGINES-1:0][KW-1:0]         list_cut_count;
+  logic [ENGINES-1:0][CUTS-1:0][13:0] list_cut_offset;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_list
     chk_commit_list #(
-      .DEPTH          (LIST)
+      .HITS           (HITS),
+      .CUTS           (CUTS)
     ) u_list (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -109,19 +112,17 @@ module chk_commit #(
       .entry_end      (in_end[e]),
       .entry_overflow (in_overflow[e]),
       .clear          (list_clear[e]),
-      .clear_flags    (list_clear_flags[e]),
       .done           (list_done[e]),
       .overflow       (list_overflow[e]),
       .obj_last       (list_obj_last[e]),
       .seg_last       (list_seg_last[e]),
       .last_hit       (list_last_hit[e]),
-      .offset         (list_offset[e]),
-      .cut            (list_cut[e]),
-      .hit            (list_hit[e]),
-      .strict         (list_strict[e]),
-      .next_strict    (list_next_strict[e]),
-      .next_hit       (list_next_hit[e]),
-      .next_cut       (list_next_cut[e])
+      .hit_count      (list_hit_count[e]),
+      .hit_offset     (list_hit_offset[e]),
+      .hit_strict     (list_hit_strict[e]),
+      .hit_cut        (list_hit_cut[e]),
+      .cut_count      (list_cut_count[e]),
+      .cut_offset     (list_cut_offset[e])
     );
   end
 
@@ -133,23 +134,28 @@ module chk_commit #(
   logic [TABLE-1:0]         table_first;
   logic [TABLE-1:0]         table_refused;
   logic [TW-1:0]            table_head;
+  logic [TW-1:0]            table_head_next;
   logic [TW-1:0]            table_tail;
   logic [TW:0]              table_count;
   logic [TW:0]              table_count_next;
   logic                     table_pop;
   logic                     table_refuse;
   logic [EW-1:0]            head_engine;
+  logic [EW-1:0]            head_engine_next;
   logic                     head_first;
   logic                     head_refused;
 
-  assign head_engine  = table_engine[table_head];
   assign head_first   = table_first[table_head];
   assign head_refused = table_refused[table_head];
 
   assign table_count_next = table_count + (TW+1)'(tab_push) - (TW+1)'(table_pop);
+  assign table_head_next  = table_pop ? table_head + 1'b1 : table_head;
 
   always_ff @(posedge clk) begin
-    if (tab_push) begin
+    if (!rst_n) begin
+      table_engine <= '0;
+      table_first  <= '0;
+    end else if (tab_push) begin
       table_engine[table_tail] <= tab_engine;
       table_first[table_tail]  <= tab_obj_first;
     end
@@ -178,11 +184,22 @@ module chk_commit #(
       if (tab_push) begin
         table_tail <= table_tail + 1'b1;
       end
-      if (table_pop) begin
-        table_head <= table_head + 1'b1;
-      end
+      table_head  <= table_head_next;
       table_count <= table_count_next;
       tab_full    <= table_count_next == (TW+1)'(TABLE);
+    end
+  end
+
+  // The head's engine drives the list select, so it is kept in flops,
+  // taken from the entry that becomes the head. A push into an empty
+  // table writes that entry in the same cycle.
+  assign head_engine_next = tab_push && table_tail == table_head_next ? tab_engine : table_engine[table_head_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_engine <= '0;
+    end else begin
+      head_engine <= head_engine_next;
     end
   end
 
@@ -199,13 +216,11 @@ module chk_commit #(
   logic          stage_end;
   logic [13:0]   stage_offset;
   logic [CW:0]   cut_used;
-  logic [CW:0]   cut_held;
   logic          cut_space;
   logic          turn_space;
 
-  assign cut_held   = cut_used + (CW+1)'(stage_valid);
-  assign cut_space  = cut_held < (CW+1)'(CUT_DEPTH);
-  assign turn_space = cut_held <= (CW+1)'(CUT_DEPTH - STEPS);
+  assign cut_space  = stage_valid ? cut_used < (CW+1)'(CUT_DEPTH - 1) : cut_used < (CW+1)'(CUT_DEPTH);
+  assign turn_space = stage_valid ? cut_used < (CW+1)'(CUT_DEPTH - STEPS) : cut_used <= (CW+1)'(CUT_DEPTH - STEPS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,59 +271,87 @@ module chk_commit #(
   logic                  accept_pending;
   logic                  turn;
 
-  assign turn = state == IDLE && table_count != '0 && list_done[head_engine] && turn_space;
-
-  // The walk reads the selected engine's buffer in place, which holds
-  // still until cmt_free. The turn edge loads the select and the limits,
-  // so the first step runs in the next cycle. A separate start cycle
-  // would put the last decision at the eighth cycle.
+  // The select follows the table head in every cycle, and the selected
+  // list is registered in every cycle into the walk copy, which keeps the
+  // select out of the walk step. The turn edge therefore loads the walk
+  // copy and the last cut together, and the first step runs in the next
+  // cycle. A separate start cycle would put the last decision at the
+  // eighth cycle. The buffer holds still from the turn until cmt_free.
   //
-  // The select is kept in one copy for each entry and the chunk limits
-  // in one copy for each group of entries, which bounds their
-  // fan-out in the walk step. Synthesis must keep these equal registers
-  // apart.
-  logic [LIST-1:0][ENGINES-1:0]   select_copy;
-  logic signed [16:0]             last_copy   [GROUPS];
-  logic signed [16:0]             strict_copy [GROUPS];
-  logic signed [16:0]             loose_copy  [GROUPS];
-  logic signed [16:0]             max_copy    [GROUPS];
+  // The select and the last cut are kept in one copy for each group of
+  // hits and one for the rest, which bounds their fan-out. Synthesis must
+  // keep these equal registers apart.
+  logic [GROUPS:0][ENGINES-1:0] select_copy;
+  logic signed [14:0]           last_copy [GROUPS+1];
 
-  logic [LIST-1:0][13:0] walk_offset;
-  logic [LIST-1:0]       walk_cut;
-  logic [LIST-1:0]       walk_hit;
-  logic [LIST-1:0]       walk_strict;
-  logic [LIST-1:0][14:0] walk_next_strict;
-  logic [LIST-1:0][14:0] walk_next_hit;
-  logic [LIST-1:0][13:0] walk_next_cut;
-  logic [13:0]           walk_seg_last;
-  logic                  walk_obj_last;
-  logic [13:0]           walk_last_hit;
-
-  always_comb begin
-    walk_offset      = '0;
-    walk_cut         = '0;
-    walk_hit         = '0;
-    walk_strict      = '0;
-    walk_next_strict = '0;
-    walk_next_hit    = '0;
-    walk_next_cut    = '0;
-    for (int i = 0; i < LIST; i++) begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (select_copy[i][e]) begin
-          walk_offset[i]      = walk_offset[i]      | list_offset[e][i];
-          walk_cut[i]         = walk_cut[i]         | list_cut[e][i];
-          walk_hit[i]         = walk_hit[i]         | list_hit[e][i];
-          walk_strict[i]      = walk_strict[i]      | list_strict[e][i];
-          walk_next_strict[i] = walk_next_strict[i] | list_next_strict[e][i];
-          walk_next_hit[i]    = walk_next_hit[i]    | list_next_hit[e][i];
-          walk_next_cut[i]    = walk_next_cut[i]    | list_next_cut[e][i];
-        end
+  always_ff @(posedge clk) begin
+    for (int g = 0; g <= GROUPS; g++) begin
+      if (!rst_n) begin
+        select_copy[g] <= ENGINES'(1);
+      end else begin
+        select_copy[g] <= ENGINES'(1) << head_engine_next;
       end
     end
   end
 
+  assign turn = state == IDLE && table_count != '0 && |(list_done & select_copy[GROUPS]) && turn_space;
+
+  // list select
+  localparam int SPAN = (HITS + GROUPS - 1) / GROUPS;
+
+  logic [HW-1:0]         pick_hit_count;
+  logic [HITS-1:0][13:0] pick_hit_offset;
+  logic [HITS-1:0]       pick_hit_strict;
+  logic [HITS-1:0]       pick_hit_cut;
+  logic [KW-1:0]         pick_cut_count;
+  logic [CUTS-1:0][13:0] pick_cut_offset;
+
+  always_comb begin
+    pick_hit_count  = '0;
+    pick_hit_offset = '0;
+    pick_hit_strict = '0;
+    pick_hit_cut    = '0;
+    pick_cut_count  = '0;
+    pick_cut_offset = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < HITS; i++) begin
+        if (select_copy[i / SPAN][e]) begin
+          pick_hit_offset[i] = pick_hit_offset[i] | list_hit_offset[e][i];
+          pick_hit_strict[i] = pick_hit_strict[i] | list_hit_strict[e][i];
+          pick_hit_cut[i]    = pick_hit_cut[i]    | list_hit_cut[e][i];
+        end
+      end
+      if (select_copy[GROUPS][e]) begin
+        pick_hit_count  = pick_hit_count  | list_hit_count[e];
+        pick_cut_count  = pick_cut_count  | list_cut_count[e];
+        pick_cut_offset = pick_cut_offset | list_cut_offset[e];
+      end
+    end
+  end
+
+  logic [HW-1:0]         walk_hit_count;
+  logic [HITS-1:0][13:0] walk_hit_offset;
+  logic [HITS-1:0]       walk_hit_strict;
+  logic [HITS-1:0]       walk_hit_cut;
+  logic [KW-1:0]         walk_cut_count;
+  logic [CUTS-1:0][13:0] walk_cut_offset;
+  logic [13:0]           walk_seg_last;
+  logic                  walk_obj_last;
+  logic [13:0]           walk_last_hit;
+
   always_ff @(posedge clk) begin
-    if (turn) begin
+    walk_hit_count  <= pick_hit_count;
+    walk_hit_offset <= pick_hit_offset;
+    walk_hit_strict <= pick_hit_strict;
+    walk_hit_cut    <= pick_hit_cut;
+    walk_cut_count  <= pick_cut_count;
+    walk_cut_offset <= pick_cut_offset;
+  end
+
+  // The segment's end data is loaded in every idle cycle, so the turn
+  // edge takes the head's values without the turn as an enable.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
       walk_seg_last <= list_seg_last[head_engine];
       walk_obj_last <= list_obj_last[head_engine];
       walk_last_hit <= list_last_hit[head_engine];
@@ -319,40 +362,31 @@ module chk_commit #(
   // Walk step
   // ------------------------------------------------------------------
 
-  logic               step_found;
-  logic [13:0]        step_cut;
-  logic signed [16:0] step_strict_from;
-  logic signed [16:0] step_loose_from;
-  logic signed [16:0] step_max_at;
-  logic               step_listed;
-  logic               step_known;
+  logic        step_found;
+  logic [13:0] step_cut;
+  logic        step_listed;
+  logic        step_known;
 
   chk_commit_step #(
-    .DEPTH       (LIST),
-    .GROUPS      (GROUPS)
+    .HITS       (HITS),
+    .CUTS       (CUTS),
+    .GROUPS     (GROUPS)
   ) u_step (
-    .read_out    (state == READ),
-    .last_cut    (last_copy),
-    .strict_from (strict_copy),
-    .loose_from  (loose_copy),
-    .max_at      (max_copy),
-    .offset      (walk_offset),
-    .cut         (walk_cut),
-    .hit         (walk_hit),
-    .strict      (walk_strict),
-    .next_strict (walk_next_strict),
-    .next_hit    (walk_next_hit),
-    .next_cut    (walk_next_cut),
-    .seg_last    (walk_seg_last),
-    .obj_last    (walk_obj_last),
-    .last_hit    (walk_last_hit),
-    .found       (step_found),
-    .cut_offset  (step_cut),
-    .strict_next (step_strict_from),
-    .loose_next  (step_loose_from),
-    .max_next    (step_max_at),
-    .listed      (step_listed),
-    .known       (step_known)
+    .read_out   (state == READ),
+    .last_cut   (last_copy),
+    .hit_count  (walk_hit_count),
+    .hit_offset (walk_hit_offset),
+    .hit_strict (walk_hit_strict),
+    .hit_cut    (walk_hit_cut),
+    .cut_count  (walk_cut_count),
+    .cut_offset (walk_cut_offset),
+    .seg_last   (walk_seg_last),
+    .obj_last   (walk_obj_last),
+    .last_hit   (walk_last_hit),
+    .found      (step_found),
+    .next_cut   (step_cut),
+    .listed     (step_listed),
+    .known      (step_known)
   );
 
   // ------------------------------------------------------------------
@@ -380,22 +414,19 @@ module chk_commit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      list_clear_flags <= '0;
-    end else begin
-      list_clear_flags <= list_clear;
-    end
-  end
-
-  // next chunk limits after a cut at c: 1024, 4096 and 16384 bytes on
+  // last cut, relative to the segment's first byte
   logic signed [16:0] step_at;
   logic signed [16:0] turn_at;
   logic signed [16:0] carry_cut;
 
-  assign step_at   = $signed({3'b000, step_cut});
-  assign carry_cut = walk_obj_last ? -17'sd1 : last_cut - $signed({3'b000, walk_seg_last}) - 17'sd1;
-  assign turn_at   = head_first ? -17'sd1 : last_cut;
+  assign step_at = $signed({3'b000, step_cut});
+  assign turn_at = head_first ? -17'sd1 : last_cut;
+
+  // The carry is registered from last_cut in every cycle. No cut is kept
+  // in the cycle that enters FINISH, so the value is current there.
+  always_ff @(posedge clk) begin
+    carry_cut <= walk_obj_last ? -17'sd1 : last_cut - $signed({3'b000, walk_seg_last}) - 17'sd1;
+  end
 
   logic               load_cut;
   logic signed [16:0] load_at;
@@ -411,41 +442,20 @@ module chk_commit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LIST; i++) begin
-      if (!rst_n) begin
-        select_copy[i] <= '0;
-      end else if (turn) begin
-        select_copy[i] <= ENGINES'(1) << head_engine;
-      end
-    end
-  end
-
   // The copies take every step result while the walk runs, because a
-  // result that is not used ends the walk and the next turn loads them
-  // again. Their enable then comes from registers alone, and only
-  // last_cut waits for a cut that is kept.
-  logic copy_load;
+  // result that is not used ends the walk, and they follow the turn's
+  // value while idle. Their enable then comes from registers alone, and
+  // only last_cut waits for a cut that is kept.
+  logic copy_hold;
 
-  assign copy_load = state == STEP || ((state == WALK || state == READ) && cut_space);
+  assign copy_hold = (state == WALK || state == READ) && !cut_space;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      if (!rst_n) begin
-        last_copy[g]   <= -17'sd1;
-        strict_copy[g] <= 17'sd1023;
-        loose_copy[g]  <= 17'sd4095;
-        max_copy[g]    <= 17'sd16383;
-      end else if (copy_load) begin
-        last_copy[g]   <= step_at;
-        strict_copy[g] <= step_strict_from;
-        loose_copy[g]  <= step_loose_from;
-        max_copy[g]    <= step_max_at;
-      end else if (turn) begin
-        last_copy[g]   <= turn_at;
-        strict_copy[g] <= turn_at + 17'sd1024;
-        loose_copy[g]  <= turn_at + 17'sd4096;
-        max_copy[g]    <= turn_at + 17'sd16384;
+    for (int g = 0; g <= GROUPS; g++) begin
+      if (state == IDLE) begin
+        last_copy[g] <= 15'(turn_at);
+      end else if (!copy_hold) begin
+        last_copy[g] <= $signed({1'b0, step_cut});
       end
     end
   end
@@ -590,6 +600,14 @@ module chk_commit #(
       if (tab_push) begin
         assert (table_count != (TW+1)'(TABLE) || table_pop)
           else $error("segment table push while full");
+      end
+      if (turn) begin
+        assert (turn_at >= -17'sd16384 && turn_at < 17'sd16384)
+          else $error("last cut out of the walk's range at the turn");
+      end
+      if (state == FINISH) begin
+        assert (carry_cut == (walk_obj_last ? -17'sd1 : last_cut - $signed({3'b000, walk_seg_last}) - 17'sd1))
+          else $error("carry register behind last_cut at FINISH");
       end
       if (state == STEP) begin
         assert (cut_space)

@@ -3,129 +3,90 @@
 // ----------------------------------------------------------------------
 
 module chk_commit_list #(
-  parameter int DEPTH = 80
+  parameter int HITS = 64,
+  parameter int CUTS = 17
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
 
-  input  logic                   entry_valid,
-  input  logic [13:0]            entry_offset,
-  input  logic                   entry_cut,
-  input  logic                   entry_hit,
-  input  logic                   entry_strict,
-  input  logic                   entry_end,
-  input  logic                   entry_overflow,
-  input  logic                   clear,
-  input  logic                   clear_flags,
+  input  logic                         entry_valid,
+  input  logic [13:0]                  entry_offset,
+  input  logic                         entry_cut,
+  input  logic                         entry_hit,
+  input  logic                         entry_strict,
+  input  logic                         entry_end,
+  input  logic                         entry_overflow,
+  input  logic                         clear,
 
-  output logic                   done,
-  output logic                   overflow,
-  output logic                   obj_last,
-  output logic [13:0]            seg_last,
-  output logic [13:0]            last_hit,
+  output logic                         done,
+  output logic                         overflow,
+  output logic                         obj_last,
+  output logic [13:0]                  seg_last,
+  output logic [13:0]                  last_hit,
 
-  output logic [DEPTH-1:0][13:0] offset,
-  output logic [DEPTH-1:0]       cut,
-  output logic [DEPTH-1:0]       hit,
-  output logic [DEPTH-1:0]       strict,
+  // hits in byte order, each with its strict and cut flags
+  output logic [$clog2(HITS+1)-1:0]    hit_count,
+  output logic [HITS-1:0][13:0]        hit_offset,
+  output logic [HITS-1:0]              hit_strict,
+  output logic [HITS-1:0]              hit_cut,
 
-  // first strict hit, hit and cut at or after each entry
-  output logic [DEPTH-1:0][14:0] next_strict,
-  output logic [DEPTH-1:0][14:0] next_hit,
-  output logic [DEPTH-1:0][13:0] next_cut
+  // the engine's own cuts in byte order
+  output logic [$clog2(CUTS+1)-1:0]    cut_count,
+  output logic [CUTS-1:0][13:0]        cut_offset
 );
 
-  localparam int PW = $clog2(DEPTH + 1);
+  localparam int HW = $clog2(HITS + 1);
+  localparam int CW = $clog2(CUTS + 1);
 
-  logic [PW-1:0]    write_ptr;
-  logic             write;
-  logic [DEPTH-1:0] upto;
-  logic [DEPTH-1:0] strict_set;
-  logic [DEPTH-1:0] hit_set;
-  logic [DEPTH-1:0] cut_set;
+  logic write_hit;
+  logic write_cut;
 
-  assign write = entry_valid && !entry_end;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      upto[i] = PW'(i) <= write_ptr;
-    end
-  end
+  assign write_hit = entry_valid && !entry_end && entry_hit;
+  assign write_cut = entry_valid && !entry_end && entry_cut;
 
   // ------------------------------------------------------------------
   // Entries
   // ------------------------------------------------------------------
 
-  // Offsets and forward data carry no reset. An entry counts only while
-  // its flags are set, and forward data only while its set bit is, and
-  // both are cleared with the buffer.
+  // Entries carry no reset. Only those below the counts are read.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write && write_ptr == PW'(i)) begin
-        offset[i] <= entry_offset;
-      end
-      if (write && upto[i] && !strict_set[i]) begin
-        next_strict[i] <= {entry_cut, entry_offset};
-      end
-      if (write && upto[i] && !hit_set[i]) begin
-        next_hit[i] <= {entry_cut, entry_offset};
-      end
-      if (write && upto[i] && !cut_set[i]) begin
-        next_cut[i] <= entry_offset;
+    for (int i = 0; i < HITS; i++) begin
+      if (write_hit && hit_count == HW'(i)) begin
+        hit_offset[i] <= entry_offset;
+        hit_strict[i] <= entry_strict;
+        hit_cut[i]    <= entry_cut;
       end
     end
   end
 
-  // The flags are cleared one cycle after the buffer is given back, which
-  // keeps their wide clear out of the walk's last cycle. Nothing reads
-  // them in between because done falls with clear, and the engine's next
-  // list reaches the buffer three cycles after cmt_free at the earliest.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_flags) begin
-      cut        <= '0;
-      hit        <= '0;
-      strict     <= '0;
-      strict_set <= '0;
-      hit_set    <= '0;
-      cut_set    <= '0;
-    end else if (write) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (write_ptr == PW'(i)) begin
-          cut[i]    <= entry_cut;
-          hit[i]    <= entry_hit;
-          strict[i] <= entry_strict && entry_hit;
-        end
-        if (upto[i] && entry_strict && entry_hit) begin
-          strict_set[i] <= 1'b1;
-        end
-        if (upto[i] && entry_hit) begin
-          hit_set[i] <= 1'b1;
-        end
-        if (upto[i] && entry_cut) begin
-          cut_set[i] <= 1'b1;
-        end
+    for (int i = 0; i < CUTS; i++) begin
+      if (write_cut && cut_count == CW'(i)) begin
+        cut_offset[i] <= entry_offset;
       end
     end
   end
 
   // ------------------------------------------------------------------
-  // Pointer and end entry
+  // Counts and end entry
   // ------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      write_ptr <= '0;
+      hit_count <= '0;
+      cut_count <= '0;
       done      <= 1'b0;
       overflow  <= 1'b0;
       obj_last  <= 1'b0;
       seg_last  <= '0;
       last_hit  <= '0;
     end else begin
-      if (write) begin
-        write_ptr <= write_ptr + 1'b1;
-        if (entry_hit) begin
-          last_hit <= entry_offset;
-        end
+      if (write_hit) begin
+        hit_count <= hit_count + 1'b1;
+        last_hit  <= entry_offset;
+      end
+      if (write_cut) begin
+        cut_count <= cut_count + 1'b1;
       end
       // A short segment always ends its object. A full one is marked by
       // the cut flag of its end entry.
@@ -146,8 +107,10 @@ module chk_commit_list #(
     if (rst_n && !clear && entry_valid) begin
       assert (!done)
         else $error("list entry into a complete list buffer");
-      assert (entry_end || write_ptr < PW'(DEPTH))
-        else $error("list longer than %0d entries", DEPTH);
+      assert (!write_hit || hit_count < HW'(HITS))
+        else $error("list with more than %0d hits", HITS);
+      assert (!write_cut || cut_count < CW'(CUTS))
+        else $error("list with more than %0d cuts", CUTS);
     end
   end
 

@@ -3,111 +3,132 @@
 // ----------------------------------------------------------------------
 
 module chk_commit_step #(
-  parameter int DEPTH  = 80,
+  parameter int HITS   = 64,
+  parameter int CUTS   = 17,
   parameter int GROUPS = 8
 ) (
-  input  logic                   read_out,
-  input  logic signed [16:0]     last_cut    [GROUPS],
-  input  logic signed [16:0]     strict_from [GROUPS],
-  input  logic signed [16:0]     loose_from  [GROUPS],
-  input  logic signed [16:0]     max_at      [GROUPS],
+  input  logic                         read_out,
 
-  input  logic [DEPTH-1:0][13:0] offset,
-  input  logic [DEPTH-1:0]       cut,
-  input  logic [DEPTH-1:0]       hit,
-  input  logic [DEPTH-1:0]       strict,
-  input  logic [DEPTH-1:0][14:0] next_strict,
-  input  logic [DEPTH-1:0][14:0] next_hit,
-  input  logic [DEPTH-1:0][13:0] next_cut,
-  input  logic [13:0]            seg_last,
-  input  logic                   obj_last,
-  input  logic [13:0]            last_hit,
+  // last true cut, one copy per group of hits and one for the rest
+  input  logic signed [14:0]           last_cut [GROUPS+1],
 
-  output logic                   found,
-  output logic [13:0]            cut_offset,
-  output logic signed [16:0]     strict_next,
-  output logic signed [16:0]     loose_next,
-  output logic signed [16:0]     max_next,
-  output logic                   listed,
-  output logic                   known
+  input  logic [$clog2(HITS+1)-1:0]    hit_count,
+  input  logic [HITS-1:0][13:0]        hit_offset,
+  input  logic [HITS-1:0]              hit_strict,
+  input  logic [HITS-1:0]              hit_cut,
+  input  logic [$clog2(CUTS+1)-1:0]    cut_count,
+  input  logic [CUTS-1:0][13:0]        cut_offset,
+  input  logic [13:0]                  seg_last,
+  input  logic                         obj_last,
+  input  logic [13:0]                  last_hit,
+
+  output logic                         found,
+  output logic [13:0]                  next_cut,
+  output logic                         listed,
+  output logic                         known
 );
 
-  localparam int LEVELS = $clog2(DEPTH);
-  localparam int WIDTH  = 1 << LEVELS;
-  localparam int SPAN   = (DEPTH + GROUPS - 1) / GROUPS;
+  localparam int HW   = $clog2(HITS + 1);
+  localparam int CW   = $clog2(CUTS + 1);
+  localparam int SPAN = (HITS + GROUPS - 1) / GROUPS;
 
-  // ------------------------------------------------------------------
-  // Compare every entry with the window limits
-  // ------------------------------------------------------------------
-
-  // Entries are in byte order, so each compare vector is a run of zeros
-  // then ones. Unused entries read as ones to keep that shape. Each group
-  // of SPAN entries has its own copy of the limits to keep their fan-out
-  // low.
-  logic [DEPTH-1:0] used;
-  logic [DEPTH-1:0] after_cut;
-  logic [DEPTH-1:0] in_strict;
-  logic [DEPTH-1:0] in_loose;
-  logic [DEPTH-1:0] past_loose;
-  logic [DEPTH-1:0] at_max;
+  logic signed [15:0] last_wide [GROUPS+1];
+  logic signed [15:0] last;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      used[i]       = cut[i] || hit[i];
-      after_cut[i]  = !used[i] || $signed({3'b000, offset[i]}) > last_cut[i / SPAN];
-      in_strict[i]  = !used[i] || $signed({3'b000, offset[i]}) >= strict_from[i / SPAN];
-      in_loose[i]   = !used[i] || $signed({3'b000, offset[i]}) >= loose_from[i / SPAN];
-      past_loose[i] = !used[i] || $signed({3'b000, offset[i]}) >= max_at[i / SPAN];
-      at_max[i]     = cut[i] && offset[i] == max_at[i / SPAN][13:0];
+    for (int g = 0; g <= GROUPS; g++) begin
+      last_wide[g] = $signed({last_cut[g][14], last_cut[g]});
+    end
+  end
+
+  assign last = last_wide[GROUPS];
+
+  // ------------------------------------------------------------------
+  // Hit windows
+  // ------------------------------------------------------------------
+
+  // The size limits are taken off each hit's offset, which does not
+  // change during the walk, so no adder lies between the last cut and
+  // the compares.
+  logic [HITS-1:0] hit_used;
+  logic [HITS-1:0] reach_strict;
+  logic [HITS-1:0] reach_loose;
+  logic [HITS-1:0] reach_max;
+  logic [HITS-1:0] candidate;
+
+  always_comb begin
+    for (int i = 0; i < HITS; i++) begin
+      hit_used[i]     = HW'(i) < hit_count;
+      reach_strict[i] = $signed({2'b00, hit_offset[i]}) - 16'sd1024 >= last_wide[i / SPAN];
+      reach_loose[i]  = $signed({2'b00, hit_offset[i]}) - 16'sd4096 >= last_wide[i / SPAN];
+      reach_max[i]    = $signed({2'b00, hit_offset[i]}) - 16'sd16384 >= last_wide[i / SPAN];
+      candidate[i]    = hit_used[i] && ((hit_strict[i] && reach_strict[i] && !reach_loose[i])
+                                     || (reach_loose[i] && !reach_max[i]));
     end
   end
 
   // ------------------------------------------------------------------
-  // First entry of each range
+  // First candidate
   // ------------------------------------------------------------------
 
-  // The first entry at or past a limit is the single rising edge of its
-  // vector. Its forward data names the first strict hit, hit or cut from
-  // there, so no priority chain runs across the list.
-  function automatic logic [DEPTH-1:0] rising(input logic [DEPTH-1:0] vector);
-    return vector & ~(vector << 1);
+  // Hits are in byte order, so every strict candidate lies before every
+  // loose one and the first candidate is the rule's choice.
+  function automatic logic [HITS-1:0] earlier(input logic [HITS-1:0] vector);
+    logic [HITS-1:0] span;
+    span = vector << 1;
+    for (int width = 1; width < HITS; width = width * 2) begin
+      span = span | (span << width);
+    end
+    return span;
   endfunction
 
-  function automatic logic [14:0] pick(input logic [DEPTH-1:0] one_hot,
-                                       input logic [DEPTH-1:0][14:0] data);
-    logic [WIDTH-1:0][14:0] tree;
-    for (int i = 0; i < WIDTH; i++) begin
-      tree[i] = (i < DEPTH && one_hot[i % DEPTH]) ? data[i % DEPTH] : 15'd0;
-    end
-    for (int span = WIDTH / 2; span >= 1; span = span / 2) begin
-      for (int i = 0; i < span; i++) begin
-        tree[i] = tree[2*i] | tree[2*i+1];
-      end
-    end
-    return tree[0];
-  endfunction
+  logic [HITS-1:0] hit_first;
+  logic            hit_any;
+  logic [14:0]     hit_pick;
 
-  logic [DEPTH-1:0][14:0] next_cut_wide;
+  assign hit_first = candidate & ~earlier(candidate);
+  assign hit_any   = |candidate;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      next_cut_wide[i] = {1'b1, next_cut[i]};
+    hit_pick = '0;
+    for (int i = 0; i < HITS; i++) begin
+      hit_pick = hit_pick | ({15{hit_first[i]}} & {hit_cut[i], hit_offset[i]});
     end
   end
 
-  logic [14:0] strict_pick;
-  logic [14:0] loose_pick;
-  logic [14:0] read_pick;
-  logic        any_strict;
-  logic        any_loose;
-  logic        any_read;
+  // ------------------------------------------------------------------
+  // Listed cuts
+  // ------------------------------------------------------------------
 
-  assign strict_pick = pick(rising(in_strict), next_strict);
-  assign loose_pick  = pick(rising(in_loose), next_hit);
-  assign read_pick   = pick(rising(after_cut), next_cut_wide);
-  assign any_strict  = |(strict & in_strict & ~in_loose);
-  assign any_loose   = |(hit & in_loose & ~past_loose);
-  assign any_read    = |(cut & after_cut);
+  // The cuts past the last cut form one run, so its first entry is found
+  // without a priority chain.
+  logic [CUTS-1:0] cut_after;
+  logic [CUTS-1:0] cut_first;
+  logic [CUTS-1:0] cut_at_max;
+  logic            cut_any;
+  logic [13:0]     cut_pick;
+  logic [13:0]     max_offset;
+
+  // A maximum-length cut lies inside the segment only when the last cut
+  // is negative, and its offset is then the low bits of the last cut.
+  assign max_offset = last[13:0];
+
+  always_comb begin
+    for (int i = 0; i < CUTS; i++) begin
+      cut_after[i]  = CW'(i) < cut_count && $signed({2'b00, cut_offset[i]}) > last;
+      cut_at_max[i] = CW'(i) < cut_count && cut_offset[i] == max_offset;
+    end
+  end
+
+  assign cut_first = cut_after & ~(cut_after << 1);
+  assign cut_any   = |cut_after;
+
+  always_comb begin
+    cut_pick = '0;
+    for (int i = 0; i < CUTS; i++) begin
+      cut_pick = cut_pick | ({14{cut_first[i]}} & cut_offset[i]);
+    end
+  end
 
   // ------------------------------------------------------------------
   // Maximum length and object end
@@ -118,79 +139,43 @@ module chk_commit_step #(
   logic max_listed;
   logic end_open;
 
-  assign max_inside = max_at[0] <= $signed({3'b000, seg_last});
-  assign max_known  = max_at[0] <= $signed({3'b000, last_hit});
-  assign max_listed = |at_max;
-  assign end_open   = last_cut[0] < $signed({3'b000, seg_last});
+  assign max_inside = last + 16'sd16384 <= $signed({2'b00, seg_last});
+  assign max_known  = last + 16'sd16384 <= $signed({2'b00, last_hit});
+  assign max_listed = |cut_at_max;
+  assign end_open   = last < $signed({2'b00, seg_last});
 
   // ------------------------------------------------------------------
   // Next true cut
   // ------------------------------------------------------------------
 
-  // The next limits are added to each candidate before the choice, which
-  // keeps the adders beside the window tests rather than after them.
-  function automatic logic [50:0] limits(input logic [13:0] at);
-    logic signed [16:0] base;
-    base = $signed({3'b000, at});
-    return {base + 17'sd1024, base + 17'sd4096, base + 17'sd16384};
-  endfunction
-
-  logic [50:0] strict_limits;
-  logic [50:0] loose_limits;
-  logic [50:0] read_limits;
-  logic [50:0] max_limits;
-  logic [50:0] end_limits;
-  logic [50:0] chosen_limits;
-
-  assign strict_limits = limits(strict_pick[13:0]);
-  assign loose_limits  = limits(loose_pick[13:0]);
-  assign read_limits   = limits(read_pick[13:0]);
-  assign max_limits    = limits(max_at[0][13:0]);
-  assign end_limits    = limits(seg_last);
-
-  assign strict_next = $signed(chosen_limits[50:34]);
-  assign loose_next  = $signed(chosen_limits[33:17]);
-  assign max_next    = $signed(chosen_limits[16:0]);
-
   // known is false where hits past the last listed one could change the
   // cut, which only matters for an overflowed list.
   always_comb begin
     if (read_out) begin
-      found         = any_read;
-      cut_offset    = read_pick[13:0];
-      chosen_limits = read_limits;
-      listed        = read_pick[14];
-      known         = 1'b1;
-    end else if (any_strict) begin
-      found         = 1'b1;
-      cut_offset    = strict_pick[13:0];
-      chosen_limits = strict_limits;
-      listed        = strict_pick[14];
-      known         = 1'b1;
-    end else if (any_loose) begin
-      found         = 1'b1;
-      cut_offset    = loose_pick[13:0];
-      chosen_limits = loose_limits;
-      listed        = loose_pick[14];
-      known         = 1'b1;
+      found    = cut_any;
+      next_cut = cut_pick;
+      listed   = 1'b1;
+      known    = 1'b1;
+    end else if (hit_any) begin
+      found    = 1'b1;
+      next_cut = hit_pick[13:0];
+      listed   = hit_pick[14];
+      known    = 1'b1;
     end else if (max_inside) begin
-      found         = 1'b1;
-      cut_offset    = max_at[0][13:0];
-      chosen_limits = max_limits;
-      listed        = max_listed;
-      known         = max_known;
+      found    = 1'b1;
+      next_cut = max_offset;
+      listed   = max_listed;
+      known    = max_known;
     end else if (obj_last && end_open) begin
-      found         = 1'b1;
-      cut_offset    = seg_last;
-      chosen_limits = end_limits;
-      listed        = 1'b1;
-      known         = last_hit == seg_last;
+      found    = 1'b1;
+      next_cut = seg_last;
+      listed   = 1'b1;
+      known    = last_hit == seg_last;
     end else begin
-      found         = 1'b0;
-      cut_offset    = seg_last;
-      chosen_limits = end_limits;
-      listed        = 1'b0;
-      known         = !end_open;
+      found    = 1'b0;
+      next_cut = seg_last;
+      listed   = 1'b0;
+      known    = !end_open;
     end
   end
 
