@@ -10,7 +10,7 @@ fixes (R rows), by reviewers who had no part in it. Each row below gives a
 failing case that the reviewers worked through, its severity, the fix now in
 the Kepel-CHK specification or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs (``+test=NAME``), flow
-runs by their stage.
+runs by their stage. Section 3 gives which of them pass.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ runs by their stage.
      - No length ahead of the data. First-beat, last-beat and byte-count
        flags travel beside the data, and the list's end entry carries the
        length (Kepel-CHK specification, section 4.2).
-     - ``+test=framing`` (objects of 40 KiB, 30,000 B, 16 KiB + 100 B and
+     - ``+test=framing`` (objects of 40 KiB, 30,000 B, 16,484 B and
        20,000 B back to back), ``+test=vectors``, model tests
    * - DR-2
      - The PLL loses lock at beat 2,000 of a 200 KiB object. The fabric
@@ -42,7 +42,9 @@ runs by their stage.
        object is closed by an abort descriptor, descriptors are held until
        their data is delivered, and a sticky bit and counter record drops
        (Kepel-CHK specification, section 6.2).
-     - ``+test=resets``
+     - ``+test=resets`` (core reset alone at beat 600 of a 64 KiB object,
+       lock lost for 2 us, register reset alone, all three together,
+       resets swept over each crossing)
    * - DR-3
      - With 44 KiB objects at 8 positions the ring fills while an engine
        hashes its younger slot. Its older segment is refused, but the hash
@@ -53,8 +55,9 @@ runs by their stage.
        engine keeps the younger list, and a refusal pre-empts the younger
        slot (Kepel-CHK specification, section 3.4).
      - Murphi message model with a ring counted in beats (deadlock check and
-       a witness of a filled younger slot), ``+test=deadlock``,
-       ``+test=backpressure`` (``dsc_ready`` low for 2,000 cycles)
+       a witness of a filled younger slot), ``+test=deadlock`` (case F3 of
+       the model check), ``+test=backpressure`` (``dsc_ready`` low for 2,000
+       cycles). The run at 8 positions is not run (section 3)
    * - DR-4
      - With a register stage at the top on both the list and decision paths,
        the last list entry takes two cycles to arrive and the decision two to
@@ -63,8 +66,10 @@ runs by their stage.
      - ``lst_`` and ``cmt_`` run flop to flop between engine and commit unit,
        with pins at the end of each port edge nearest the centre column, and
        the seven cycles count from the turn (Kepel-CHK specification, section 3.5).
-     - testbench assertion on every decision in every run, flat timing of
-       the ``lst_`` and ``cmt_`` paths at the slow corner after routing
+     - assertion in the commit unit on every decision in every run, reached
+       at its bound by ``+test=refusal`` (case F1), flat timing of the
+       ``lst_`` and ``cmt_`` paths at the slow corner after routing (not yet
+       run)
    * - DR-5
      - In objects of 300-byte records with one loose hit each, a 32-hit list
        covers 9,600 bytes, 94% of segments are refused and serial re-runs
@@ -75,8 +80,8 @@ runs by their stage.
        finishes after the decision, the list holds 64 hits, and the gear
        table keeps every constant fill off the default masks
        (Kepel-CHK specification, sections 2.2 and 3.2).
-     - ``+test=periodic`` (figure under 36,000 listed as a miss with its
-       cause), model tests on periodic content and constant fill
+     - ``+test=periodic`` (45,311 bytes per 1,000 cycles), model tests on
+       periodic content and constant fill
    * - DR-6
      - The ring needs about 1.1 macro accesses a cycle. With banks in address
        order, once the ring fills (a refusal, or ``out_ready`` low for 3,000
@@ -85,8 +90,8 @@ runs by their stage.
      - medium
      - Beats are interleaved across the four macro pairs, reads go first,
        and each pair has a one-beat write buffer (Kepel-CHK specification, section 5).
-     - ``+test=refusal``, ``+test=backpressure`` (``out_ready`` low for
-       3,000 cycles), each with its figure after the event
+     - ``+test=refusal`` (forced refusals, then ``out_ready`` low for 3,000
+       cycles, 45,348 bytes per 1,000 cycles after the event)
    * - DR-7
      - After masks of 16 and 12 bits are written, a register reset alone
        reads back the defaults while the core chunks with the old pair. Two
@@ -95,8 +100,8 @@ runs by their stage.
      - The whole shadow is loaded again when the register or core domain
        leaves reset, ``in_ready`` stays low until then, and a pair takes
        effect only through the apply bit (Kepel-CHK specification, section 6.2).
-     - ``+test=resets`` and ``+test=registers`` with non-default masks,
-       four-state reset simulation
+     - ``+test=resets``, ``+test=registers``, four-state reset simulation
+       (not yet run)
    * - DR-8
      - ``BYPASS`` and ``DIV`` come from scanned flops, so a flush pattern
        turns the bypass off in half the shift cycles and the core chains see
@@ -105,7 +110,7 @@ runs by their stage.
      - The ``BYPASS`` pin is the register OR ``test_mode``, the applied
        divider is out of the chains and holds in test mode, and the shift
        SDC sets ``test_mode`` by case analysis (Kepel-CHK specification, section 7).
-     - scan shift simulation (not yet run)
+     - scan shift simulation through every chain (not yet run)
    * - DR-9
      - Each object is a segment that holds one of eight slots for about 25
        cycles, so 64-byte objects reach about 20 bytes per cycle.
@@ -114,7 +119,8 @@ runs by their stage.
        No further fix, because the two-slot engine buffer is part of the
        required architecture. The target holds from 256-byte objects on and
        64-byte objects are a known limit.
-     - ``+test=small_objects``, which reports its figure
+     - ``+test=small_objects`` (15,996 bytes per 1,000 cycles, reported as
+       the known limit)
    * - DR-10
      - With one source point per 40 um bump on stock strap density, the ring
        row draws 1.43 W/mm2 of macro power and a mesh model gives 3.3% drop
@@ -123,8 +129,9 @@ runs by their stage.
      - Each 16 um pad is given as source points on every M7 strap under it,
        and M7 covers at least 20% per rail over the macro rows
        (Kepel-CHK specification, section 10.2).
-     - power grid stage at the floorplan (early grid analysis), sign-off IR
-       at the top
+     - power grid stage at the floorplan (grid connectivity, bump feed
+       points), static IR analysis at the top with the bump points (not yet
+       run)
    * - DR-11
      - Objects of 16,448 bytes alternate a 16 KiB segment and a one-beat
        tail, so round robin sends every full segment to engines 0 and 2 and
@@ -133,7 +140,8 @@ runs by their stage.
      - medium
      - Each segment goes to an engine with a free slot and the fewest bytes
        left to hash, ties broken by rotation (Kepel-CHK specification, section 4.2).
-     - ``+test=fixed_16448``, ``+test=fixed_18000``, Murphi message model
+     - ``+test=fixed_16448`` (41,783), ``+test=fixed_18000`` (40,816),
+       Murphi message model
    * - R-1
      - Two objects of 100 and 50 bytes leave the egress with cut marks only.
        The consumer cannot tell an object's end from a chunk's end, nor the
@@ -152,8 +160,9 @@ runs by their stage.
      - One list credit per engine, returned by ``cmt_free`` only after the
        walk and the cut read-out of the list have ended (specification,
        section 3.4).
-     - Murphi message and cycle models, testbench assertion that no list
-       starts without a credit, ``+test=fixed_16448``
+     - Murphi message and cycle models, assertion in the commit unit on a
+       list entry into a complete list buffer, ``+test=backpressure``
+       (case F4 of the model check), ``+test=fixed_16448``
    * - R-3
      - A chunk's descriptor is queued when its last beat enters the egress
        FIFO, then a core reset empties the FIFO. The consumer holds a
@@ -163,7 +172,7 @@ runs by their stage.
        beat is accepted at the egress. A reset discards held descriptors of
        undelivered data and closes the object with one abort descriptor
        (Kepel-CHK interface specification, section 8.3).
-     - ``+test=resets``
+     - ``+test=resets`` (core reset while chunks wait behind ``out_ready``)
    * - R-4
      - Software writes ``DIV`` = 120 while objects flow. The PLL output
        changes frequency and loses lock while the core runs on it.
@@ -172,8 +181,8 @@ runs by their stage.
        holds the core reset, applies the values, waits 64 reference cycles
        and releases on ``LOCK``. The same sequence runs after a register
        reset (Kepel-CHK specification, section 7).
-     - ``+test=registers`` (``PLL_CTRL`` written mid-run), ``+test=resets``
-       (register reset after ``DIV`` = 120)
+     - ``+test=registers`` (new divider, bypass), ``+test=resets`` (divider
+       change in mid-traffic, register reset alone)
    * - R-5
      - After a fabric reset in mid-object the bridge, reset too, starts a new
        object. Dropping up to the next ``in_last`` discards that good object
@@ -184,7 +193,9 @@ runs by their stage.
        dropped until one with ``in_first``. A fabric reset alone sends no
        abort, a core reset alone closes the output object with an abort
        (Kepel-CHK interface specification, sections 4.2 and 8.2).
-     - ``+test=resets``, ``+test=framing`` (stray ``in_first``)
+     - ``+test=resets`` (fabric reset in mid-object, a new object in the
+       first cycle after it), ``+test=framing`` (a tail without ``in_first``
+       after a fabric reset is dropped)
 
 2. Checked and found sound
 ==========================
@@ -204,12 +215,41 @@ specification.
 3. State of the covering tests
 ==============================
 
-The model tests (``tests/test_model.py``) cover DR-1, DR-5 and R-1 at the
-level of the reference model and pass. The testbench holds the twelve runs
-named above, but none of them has yet been recorded as passing on the RTL, so
-no row that rests on one is closed. The Murphi models are in
-progress and their results will stand in "Commit protocol model check". Not
-yet built: the scan shift simulation (DR-8), the four-state reset simulation
-(DR-7), the flat timing run (DR-4) and the early grid analysis (DR-10). The
-8-position run of DR-3 needs ``POSITIONS`` = 8, which the sign-off testbench
-cannot set, and is not yet built.
+At the time of writing all twelve testbench runs pass on the current RTL, in
+the two-state and in the four-state simulator (seed 1, and seeds 2 to 4 in
+the two-state simulator). The RTL's own assertions are compiled into every
+run, so a late decision, a walk into a full cut FIFO or a list entry into a
+complete list buffer fails the run. Both Murphi models end without error with
+every cover reached, and the model tests pass.
+
+The runs that cover these rows were seen to fail on faults put into a copy of
+the RTL. The faults are listed below with the run that caught each.
+
+=======================================================  ====================================================
+Fault                                                    Caught by
+=======================================================  ====================================================
+overflowed list accepted after the fourth step (F1)      ``+test=refusal``, wrong cut marks
+a fifth walk step, decision at the eighth cycle (DR-4)   ``+test=refusal``, assertion on the decision bound
+turn without four free cut FIFO entries (F2)             ``+test=backpressure``, assertion and wrong cuts
+``cmt_free`` sent with ``cmt_accept`` (F4, R-2)          ``+test=backpressure``, assertion, object not drained
+refusal without pre-emption of the younger slot (F3)     ``+test=deadlock``, not drained
+held descriptors kept after a core reset (R-3)           ``+test=resets``, descriptors of a dropped object
+abort length one too long (DR-2)                         ``+test=resets``
+=======================================================  ====================================================
+
+The checks below were not run, and the rows that rest on them are not
+closed.
+
+- The scan shift simulation through every chain (DR-8) has not yet been run.
+- The four-state reset simulation script (DR-7) has not yet been run. The
+  twelve runs in the four-state simulator check that no control output is
+  unknown after reset, but they do not replace it.
+- Flat timing across the two levels (DR-4) has not yet been run, because
+  neither level is routed.
+- Static IR analysis with the bump feed points (DR-10) has not yet been run.
+- The run of DR-3 at 8 positions is skipped. ``POSITIONS`` is a constant of
+  the engine package, the design is built at 16, and the testbench runs the
+  design as built. The engine RTL was simulated at 8 when it was written, but
+  no test of the project runs it at 8.
+- The reset case of DR-2 is run at beat 600 of a 64 KiB object instead of
+  beat 2,000 of a 200 KiB object, to keep the run short.

@@ -5,13 +5,13 @@ Kepel-CHK integration notes
 1. Block
 ========
 
-Kepel-CHK is a hard block of about 646 x 404 um in ASAP7, routed on M1 to M7
-with its long edge to the south. It contains four copies of the engine
-partition, 58 SRAM macros and the PLL. The fabric bridge abuts its south edge.
-The register port, reference clock, resets and scan ports are on the north
-edge, and the east and west edges have no pins. The ports, streams and
-registers are given in the Kepel-CHK interface specification and the design
-in the Kepel-CHK specification.
+Kepel-CHK is a hard block of 630.72 x 395.28 um in ASAP7 (the floorplan of the
+current placement), routed on M1 to M7 with its long edge to the south. It
+contains four copies of the engine partition, 58 SRAM macros and the PLL. The
+fabric bridge abuts its south edge. The register port, reference clock, resets
+and scan ports are on the north edge, and the east and west edges have no pins.
+The ports, streams and registers are given in the Kepel-CHK interface
+specification and the design in the Kepel-CHK specification.
 
 2. Hand-off views
 =================
@@ -67,8 +67,17 @@ before any reset is released.
 After the release the block runs the PLL sequence on the reference clock,
 locks the PLL at 1.41 GHz, loads the default mask pair into the core and then
 raises ``in_ready``. With the PLL model this takes about 200 reference cycles
-(2 us), set by the PLL's lock time. A reset of one domain alone may be applied in operation, with the
-effects given in the Kepel-CHK interface specification, section 8.
+(2 us), set by the PLL's lock time.
+
+A reset of one domain alone may be applied in operation, with the effects
+given in the Kepel-CHK interface specification, section 8. Note that a
+register reset alone always runs the PLL sequence, which holds the core in
+reset, so it also empties the data path as a core reset does. A core reset,
+from any source, loses every object that lies wholly inside the block at that
+moment without a descriptor or a count, so the fabric bridge must treat every
+object that it sent and did not see closed at the output as lost.
+``DROP_COUNT`` and ``ABORT_COUNT`` live in the fabric domain and only
+``fab_rst_n`` clears them.
 
 5. Supplies and bumps
 =====================
@@ -105,20 +114,23 @@ centre column, and no top-level wire or cell may enter the halo on M1 to M7.
 
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
 bypass the PLL, so every chain runs on the reference clock. The 48 chains map
-to the ports as below. Each chain holds flops of one clock domain only, at
-most 1,500, and needs no lockup latch.
+to the ports as below. Each chain holds flops of one clock domain only, and
+needs no lockup latch. The flop counts are those of the current placement.
 
-========  =============================================================================
-Chains    Flops
-========  =============================================================================
-0 to 31   chain ``8e + c`` is chain ``c`` of ``u_engine<e>`` (e = 0 to 3)
-32 to 47  the top's own flops, with core, fabric and reference flops in separate chains
-========  =============================================================================
+========  ===============================================================  ==============================
+Chains    Flops                                                            Flops a chain
+========  ===============================================================  ==============================
+0 to 31   chain ``8e + c`` is chain ``c`` of ``u_engine<e>`` (e = 0 to 3)  815 or 816
+32 to 44  the top's core-domain flops                                      1,532 or 1,533 (19,927 in all)
+45 to 46  the top's fabric-domain flops                                    1,528 (3,056 in all)
+47        the top's reference-domain flops                                 329
+========  ===============================================================  ==============================
 
-The split of chains 32 to 47 between the three domains and the length of
-every chain are set when the chains are stitched after placement, and are
-reported with the views. The resets must be applied after ``test_mode``
-falls.
+The top's core and fabric chains are longer than the limit of 1,500 flops a
+chain. Holding them to it would need 18 chains for the top's own flops, two
+more than its scan ports give. This is an open item of the block. The flow
+reports the length of every chain with the views. The resets must be applied
+after ``test_mode`` falls.
 
 8. State
 ========

@@ -39,9 +39,11 @@ The core clock runs at ``ref_clk x DIV / 10`` (1.41 GHz at the default
 3.1 South edge
 --------------
 
-Every south port is in the fabric domain and registered at the port. The
-budget is the part of the fabric cycle used outside the block (input or output
-delay).
+Every south port is in the fabric domain. Every input goes straight into a
+flop, and ``in_ready`` is the AND of three flops. The ``out_`` and ``dsc_``
+outputs come from a stage of two flops per stream, and a 2:1 multiplexer
+selected by the registered ready drives the port. The budget is the part of the
+fabric cycle used outside the block (input or output delay).
 
 ==========  ===  =====  ===============================  ==========================================================
 Port        Dir  Width  Budget                           Function
@@ -209,7 +211,8 @@ ignored and acknowledged.
 
 The registers are listed below. All are read in the reference domain and,
 except the two counters, return to their reset values on a reset of that
-domain. ``POSITIONS`` reads the value of the sizing parameter (16 as planned).
+domain. ``POSITIONS`` reads the sizing parameter that the engines were built
+with, 16.
 
 ====  =============  ===========  ==========  ====================================================================================
 Addr  Name           Access       Reset       Function
@@ -221,8 +224,8 @@ Addr  Name           Access       Reset       Function
 0x10  APPLY          W1, RO busy  0           write bit 0 = 1 applies the pending pair, read bit 0 = transfer pending or in flight
 0x14  PLL_CTRL       RW           0x0000008D  [7:0] DIV (141), [8] BYPASS (0)
 0x18  STATUS         RO, W1C      0           see below
-0x1C  DROP_COUNT     RO           0           [15:0] objects dropped at the ingress, saturating
-0x20  ABORT_COUNT    RO           0           [15:0] descriptors sent with ``dsc_abort`` = 1, saturating
+0x1C  DROP_COUNT     RO           0 (fabric)  [15:0] objects dropped at the ingress, saturating, cleared only by ``fab_rst_n``
+0x20  ABORT_COUNT    RO           0 (fabric)  [15:0] descriptors sent with ``dsc_abort`` = 1, saturating, cleared only by ``fab_rst_n``
 0x24  ACTIVE_STRICT  RO           0xFFFE0000  strict mask of the last apply
 0x28  ACTIVE_LOOSE   RO           0xFFE00000  loose mask of the last apply
 ====  =============  ===========  ==========  ====================================================================================
@@ -242,9 +245,11 @@ Bit  Name           Access  Meaning
 Bits 1 and 2 are set when ``DROP_COUNT`` or ``ABORT_COUNT`` moves to a value
 other than 0. Both counters live in the fabric domain and are read through
 Gray-coded synchronizers, so a read can lag an event by a few reference
-cycles. A fabric reset returns both counters to 0 and does not set the bits. A
-register reset clears the bits, but the counters read their fabric value again
-once the synchronizers have passed it.
+cycles. Only a fabric reset clears them, and it does not set the bits. A
+register reset or a core reset leaves the counters as they are. A register
+reset clears the bits, and the counters read their fabric value again once
+the synchronizers have passed it. A counter held at 0xFFFF does not set its
+bit again.
 
 5.3 Apply bit and shadow
 ------------------------
@@ -345,11 +350,11 @@ What a reset of each domain alone does at the ports is given below.
        sent and the egress starts with no open object. ``DROP_COUNT`` and
        ``ABORT_COUNT`` return to 0.
    * - ref_rst_n
-     - ``reg_ack`` falls at once and every register returns to its reset
-       value. The PLL sequence of section 6 runs with the defaults and holds
-       the core in reset, so the data path is emptied as for a core reset,
-       and the default pair is loaded into the shadow before ``in_ready``
-       rises.
+     - ``reg_ack`` falls at once and every register but the two counters
+       returns to its reset value. The PLL sequence of section 6 always runs
+       with the defaults and holds the core in reset, so the data path is
+       emptied as for a core reset, with the same outcomes (section 8.3), and
+       the default pair is loaded into the shadow before ``in_ready`` rises.
 
 After any reset that empties the data path, the ingress accepts beats and
 discards them until a beat with ``in_first`` = 1, which starts an object.
@@ -376,7 +381,9 @@ The abort descriptor carries ``dsc_obj`` of the object, ``dsc_offset`` = the
 first byte of the chunk that was open at the output, ``dsc_length`` = the bytes
 of that chunk accepted at the output (0 when the reset fell between chunks)
 and ``dsc_abort`` = 1. It counts in ``ABORT_COUNT``. The fabric bridge must
-treat every object accepted at ``in_`` and not closed at the output as lost.
+treat every object accepted at ``in_`` and not closed at the output as lost,
+because an object that lies wholly inside the block at the reset leaves no
+trace at the ports. This is a known weakness of the design.
 
 8.4 First transfer after a reset
 --------------------------------

@@ -12,7 +12,7 @@ follows every message between the dispatch, the engines, the commit unit and
 the emit unit, at the smallest size at which requests collide. The cycle
 model follows the commit pipeline clock by clock, with its tables, the list
 input registers, the ``cmt_`` flops and the engine's input flop. Both are
-checked with rumur (``make model``), and both are outside CI.
+checked by the Murphi model checker (``make model``), and both are outside CI.
 
 Every model run must end with ``No error found`` and every cover hit. A
 cover that is never hit, a time-out, a crash or a missing tool fails the
@@ -130,6 +130,13 @@ list that did not overflow is accepted at the turn and walks until it meets
 a listed cut. The read-out pushes the engine's remaining cuts, and the end
 entry, ``cmt_free`` and the table pop follow in one cycle.
 
+The commit unit was later rebuilt for area and timing, with one walker behind
+a 4:1 select and list buffers of 64 hits and 17 cuts (Kepel-CHK
+specification, section 4.4). Its cycles are unchanged. In a unit testbench
+the rebuilt unit and the model-checked one were driven with the same inputs
+and compared at every output in every cycle, over 40 runs with 210
+refusals, and no output differed. The models were not run again.
+
 3.2 Sizes
 ---------
 
@@ -163,8 +170,9 @@ cut FIFO overrun, table push while ``tab_full``     receiver   table and FIFO si
 segment for an engine with no free slot             receiver   slot ownership with a late release
 the walk returns to idle                            liveness   a stuck walk
 decision reaches the engine at the seventh cycle    cover      the bound is reached, not only kept
-table full, cut FIFO full while a walk waits,       cover      the stalls are reached
-refusal
+table full                                          cover      the stall is reached
+cut FIFO full while a walk waits                    cover      the stall is reached
+refusal                                             cover      a refusal is reached
 ==================================================  =========  ===========================================
 
 4. Limits of the models
@@ -174,7 +182,8 @@ The models leave out the following, each for the reason given.
 
 - Byte data, hashes and the chunking rule. A list is one message, and the
   walk's outcome is a free choice at each step. The walk arithmetic is
-  checked by the commit testbench against a reference of the chunking rule.
+  checked by the top-level testbench, whose scoreboard compares every cut
+  mark with its own model of the chunking rule.
 - The cycle model runs two engines and a table of four. With four engines
   and a table of eight the first exploration had not finished after five
   minutes. The commit unit runs one walk at a time, so more engines add
@@ -183,7 +192,8 @@ The models leave out the following, each for the reason given.
   more orders than the hardware has. It does not model the register stages
   of the dispatch bus or of ``seg_release``, and its dispatch sees each
   engine's work without delay, which affects only the choice of engine.
-- Resets are not modelled. The core reset clears every agent at once.
+- Resets are not modelled. The core reset clears every agent at once. The
+  testbench's ``resets`` run applies each reset in mid-traffic.
 - The cycle model checks progress only as a return of the walk to idle.
   The message model checks deadlock in full.
 - The cut FIFO of the cycle model is counted in entries, and its pop
@@ -196,7 +206,8 @@ The models found the faults below in earlier versions of the design or of
 the model. F1 was found by the first version of the cycle model. F2 to F4
 were reproduced by changing the finished models back (no space rule at the
 turn, no pre-emption, ``cmt_free`` with the accept), which also shows each
-check failing on a bad input. Each is kept as a testbench case (section 6).
+check failing on a bad input. Each is now a phase of a testbench run
+(section 6).
 
 ===  =======================================================  ================================================
 No.  Finding                                                  Decision
@@ -235,39 +246,83 @@ Writing the models also needed the decisions below.
 6. Testbench cases
 ==================
 
-The counterexamples translate into the testbench cases below, at full size.
+Each counterexample is a phase of one of the twelve testbench runs, at full
+size and with the default masks, reached only through the block's ports. The
+scoreboard checks every phase in full (data, cut marks, ``out_last``,
+descriptors and their order). What the ports cannot show, such as the cycle
+of a decision, is checked by the RTL's own assertions, which are compiled
+into every run. The phases are listed below.
 
-===  ==============================================================================
-No.  Inputs and expected result
-===  ==============================================================================
-F1   A segment that continues an object, with an overflowed list whose walk
-     meets no listed cut in four steps: strict hits every 600 bytes, loose hits
-     that are not strict every 150 bytes (more than 64 hits), and a carried
-     chunk that puts the true sequence one strict hit away from the engine's
-     own. The decision must reach the engine's input flop at the seventh cycle
-     after the turn, the segment must be refused and re-run, and its cuts must
-     match the reference.
-F2   Hold ``cut_ready`` low until the cut FIFO holds 29 or more entries (two
-     segments with strict hits every 1,100 bytes give 14 cuts each), then
-     complete an overflowed list of the next segment. Its turn must wait until
-     four entries are free, its decision must still arrive within seven cycles
-     of the turn, and the cut order must hold after ``cut_ready`` returns.
-F3   Objects that continue across segments, ``out_ready`` and ``dsc_ready``
-     held low until the emission ring is full while one engine hashes its
-     younger slot, and the older segment of that engine refused (content as
-     in F1). The older segment must be re-run and accepted, the younger hashed
-     again, and every beat must leave in order under a watchdog.
-F4   One engine with both slots filled, the older list accepted with 16 cuts
-     to read out while ``cut_ready`` is low, and the younger list ready at
-     once. ``cmt_free`` must follow the older segment's end entry, and no
-     entry of the younger list may reach the commit unit before it.
-===  ==============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 46 36
+
+   * - No.
+     - Run
+     - Stimulus
+     - Checked
+   * - F1
+     - ``refusal``
+     - Two 40,000-byte objects with strict hits every 600 bytes and loose
+       hits that are not strict every 150 bytes (109 hits a segment, so the
+       list overflows). The pattern is shifted until the engine's own cuts
+       in the second segment share none with the true sequence, one strict
+       hit away from it.
+     - The segment is refused and re-run, and the cuts are the true ones.
+       The assertion on the decision bound holds. The decision was seen to
+       reach the engine's input flop at the seventh cycle.
+   * - F2
+     - ``backpressure``
+     - ``out_ready`` low. An object without hits fills the egress, then a
+       52,152-byte object with strict hits every 1,100 bytes in its second
+       and third segments (31 cut FIFO entries) and the F1 pattern in its
+       fourth. ``out_ready`` returns 3,000 cycles after the input ends.
+     - The overflowed list's turn waits for four free entries, no decision
+       walk meets a full cut FIFO (assertion), the decision comes within
+       seven cycles, and the cuts and their order hold after the release.
+   * - F3
+     - ``deadlock``
+     - Six objects of 16 KiB plus 4,000 to 8,000 bytes with loose hits every
+       60 bytes, so every continuing segment overflows and is refused.
+       ``out_ready`` and ``dsc_ready`` are held low until the ingress has
+       stalled for 500 cycles, then for 2,000 more. Ten more such objects of
+       20 to 48 KiB follow, so that re-runs keep the ring full of undecided
+       segments.
+     - Every beat leaves in order, and the run drains within 60 us under
+       the watchdog.
+   * - F4
+     - ``backpressure``
+     - ``out_ready`` low. An object without hits, two 16 KiB objects of
+       exactly sixteen 1 KiB chunks, then six 2 KiB objects that fill the
+       younger slots. Released after 3,000 cycles.
+     - No list entry enters a complete list buffer (assertion), so
+       ``cmt_free`` follows the older segment's end entry, and every cut and
+       descriptor is correct.
+
+Each phase was seen to fail on a copy of the RTL with the fault of its
+finding put back, as listed below.
+
+===  ================================================================  ===================================================
+No.  Fault                                                             Result
+===  ================================================================  ===================================================
+F1   overflowed list accepted after the fourth step                    wrong cut marks on an F1 object
+F1   a fifth walk step, decision at the eighth cycle                   assertion on the decision bound, in both simulators
+F2   turn without four free cut FIFO entries                           assertion, and wrong cuts with it ignored
+F3   refusal waits until the younger slot is written (no pre-emption)  not drained after 60 us
+F4   ``cmt_free`` sent with ``cmt_accept``                             assertion, and an object lost with it ignored
+===  ================================================================  ===================================================
+
+Without its last ten objects the F3 phase did not catch the missing
+pre-emption. While ``out_ready`` is low, committed beats wait in the ring
+ahead of the refused segment and make room for the younger slot when they
+drain, and only a ring full of undecided segments behind the refused one
+deadlocks.
 
 7. Running
 ==========
 
-``make model`` builds each model with rumur, compiles it with
-``-O2 -mcx16`` and runs it with a limit of five minutes. The log of each run
+``make model`` builds each model with the Murphi model checker, compiles it
+with ``-O2 -mcx16`` and runs it with a limit of five minutes. The log of each run
 is kept in ``build/model``. The figures below were measured with four
 threads.
 
