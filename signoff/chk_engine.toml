@@ -74,6 +74,19 @@ load_ff = 5
 name  = "fakeram_256x128"
 model = ["views/fakeram_256x128.sv"]
 
+# Macros of the top, which the engine's bench simulates around it
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["views/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "chk_pll"
+model = ["views/chk_pll_model.sv"]
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
