@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# kepel_chk.tcl   Layout settings of the top level
+# ----------------------------------------------------------------------
+
+set sdc_file $::env(SDC_FILE)
+
+# Views
+set engine_views [file dirname $build_dir]/chk_engine/abstract
+set lib_dir      $platform_dir/lib/NLDM
+set macro_lefs [list \
+    $platform_dir/lef/fakeregfile_64x64.lef \
+    $platform_dir/lef/fakeram7_256x256.lef \
+    views/chk_pll.lef \
+    $engine_views/chk_engine.lef]
+set macro_libs [dict create]
+foreach corner {SS TT FF} {
+    dict set macro_libs $corner [list \
+        $lib_dir/fakeregfile_64x64.lib \
+        $lib_dir/fakeram7_256x256.lib \
+        views/chk_pll_[string tolower $corner].lib \
+        $engine_views/chk_engine_$corner.lib]
+}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set aspect          1.6      ;# width over height, long edge south
+set core_margin     1.08
+set site            asap7sc7p5t
+set macro_halo      2.16
+set tap_distance    25
+set engine_channel  12.0
+set centre_column   60.0
+set pll_halo        10.0
+set fifo_row_y      12.0     ;# above the port registers
+set ring_row_gap    10.8     ;# a plain channel, at most 12 um
+
+# ----------------------------------------------------------------------
+# Layers and pins
+# ----------------------------------------------------------------------
+
+set min_signal_layer M2
+set max_signal_layer M7
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set bump_pitch       40.0
+set bump_size        16.0
+set extra_supplies   {VDDPLL}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chain_limit 1500
+set scan_chains      16
+set scan_in_base     32
+set scan_plan        {fab_clk 45 46 ref_clk 47 47 * 32 44}   ;# clock source, chains
+set sync_first_stage {*.meta *.meta\[*\]}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density    0.65
+set setup_margin     0.0
+set slvt_share       0.24     ;# within the specification's 25%
+
+# Cells that repair leaves alone: flops without a scan twin, the smallest
+# sizes that crowd routing, and scan flops, which only the scan stage adds
+set repair_dont_use  {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+
+# ----------------------------------------------------------------------
+# Core shape
+# ----------------------------------------------------------------------
+
+# The engine row sets the width: four engines, two channels and the
+# centre column. The height follows from the 1.6:1 aspect.
+proc core_shape {cell_area macro_area} {
+    global engine_channel centre_column aspect
+    set engine [[ord::get_db] findMaster chk_engine]
+    set engine_width [expr {[$engine getWidth] / 1000.0}]
+    set width  [expr {4 * $engine_width + 2 * $engine_channel + $centre_column}]
+    set height [expr {$width / $aspect}]
+    return [list $width $height]
+}
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+set image_width 2600     ;# pixels; standard cells show from about 0.25 um a pixel
