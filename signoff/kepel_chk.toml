@@ -2,7 +2,7 @@
 # kepel_chk.toml   Sign-off configuration of the Kepel-CHK top level
 # ----------------------------------------------------------------------
 
-include = "signoff/kepel_chk.limits.toml"
+include = ["signoff/kepel_chk.limits.toml", "signoff/kepel_chk.power.toml"]
 design  = "designs/kepel_chk.json"
 
 [files]
@@ -171,3 +171,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------
+
+# Bump feed points, written by the top's power grid stage
+[[rebuilt]]
+committed = "signoff/kepel_chk.power.toml"
+built     = "build/kepel_chk/power_sources.toml"
