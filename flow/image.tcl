@@ -8,8 +8,17 @@ read_physical
 read_def $build_dir/placed.def
 
 # Supply nets and routing layers hidden, so that cells and macros show
+# A smaller copy for the documents takes its width and file from make
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set image_width $::env(IMAGE_WIDTH)
+}
+set image_file $build_dir/placed.png
+if {[info exists ::env(IMAGE_FILE)]} {
+    set image_file $::env(IMAGE_FILE)
+}
+
 save_image -width $image_width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/names false} \
-    $build_dir/placed.png
+    $image_file
