@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# ci.py   Continuous integration steps and their verdicts
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LOG_DIR = os.path.join("build", "ci")
+LEVELS = ("chk_engine", "kepel_chk")
+PENDING = os.path.join("signoff", "pending")
+SIGNOFF_OUT = os.path.join("build", "signoff", "ci")
+SIGNOFF_CORES = "12"
+
+
+# ======================================================================
+# Pending list
+# ======================================================================
+
+def pending_keys():
+    keys = set()
+    with open(PENDING) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            keys.add(line.split()[0])
+    return keys
+
+
+# ======================================================================
+# Steps
+# ======================================================================
+
+def run(name, command, log_name=None):
+    log_path = os.path.join(LOG_DIR, (log_name or name) + ".log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
+    seconds = time.time() - start
+    with open(log_path) as log:
+        tail = log.read().splitlines()[-12:]
+    return result.returncode, seconds, tail
+
+
+def signoff_verdict(tail):
+    # The last line of a run names its verdict
+    for line in reversed(tail):
+        match = re.match(r"SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)", line)
+        if match:
+            return match.group(1)
+    return None
+
+
+def place_report(level):
+    path = os.path.join("build", level, "reports", "5_place.rpt")
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^(wns_\w+)\s+(-?[\d.]+) ps", line)
+            if match:
+                figures[match.group(1)] = float(match.group(2))
+    if not figures:
+        raise ValueError(f"{path}: no slack lines")
+    return figures
+
+
+def flow_log_faults(level):
+    # Placement and grid faults that the stage logs print
+    faults = []
+    patterns = {
+        "illegal placement": re.compile(r"(DPL-\d+).*(overlap|not legal|violat)", re.I),
+        "unconnected supply": re.compile(r"(PSM-\d+).*(unconnected|floating|not connected)", re.I),
+    }
+    for stage in ("3_pdn", "5_place"):
+        path = os.path.join("build", level, stage + ".log")
+        with open(path) as handle:
+            for line in handle:
+                for kind, pattern in patterns.items():
+                    if pattern.search(line):
+                        faults.append(f"{stage}: {kind}: {line.strip()}")
+    return faults
+
+
+# ======================================================================
+# Main
+# ======================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--skip-mutants", action="store_true")
+    arguments = parser.parse_args()
+
+    os.chdir(ROOT)
+    os.makedirs(LOG_DIR, exist_ok=True)
+    keys = pending_keys()
+    results = []
+
+    def record(name, ok, detail):
+        results.append((name, ok, detail))
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+
+    # Reference model and own checks
+    code, seconds, tail = run("pytest", "python3 -m pytest -q tests")
+    record("pytest", code == 0, f"{tail[-1] if tail else 'no output'} ({seconds:.0f} s)")
+
+    # Function at both levels, mutants at the top
+    checks = {"kepel_chk": "lock,design,bench" + ("" if arguments.skip_mutants else ",mutants"),
+              "chk_engine": "lock,design,bench"}
+    for level in LEVELS:
+        out = os.path.join(SIGNOFF_OUT, level + ".function")
+        code, seconds, tail = run(f"signoff-function-{level}",
+                                  f"signoff run signoff/{level}.toml --only {checks[level]} "
+                                  f"-j {SIGNOFF_CORES} --out {out}")
+        verdict = signoff_verdict(tail)
+        record(f"signoff-function-{level}", code == 0 and verdict in ("PARTIAL", "OPEN", "PASS"),
+               f"{verdict} exit {code} ({seconds:.0f} s)")
+
+    # Flow at full size, as far as it goes
+    code, seconds, tail = run("flow", "make engine top")
+    record("flow", code == 0, f"exit {code} ({seconds:.0f} s)")
+    if code != 0:
+        print("\n".join(tail))
+
+    # Synthesized netlists against the RTL
+    code, seconds, tail = run("equiv", "make equiv")
+    record("equiv", code == 0, f"exit {code} ({seconds:.0f} s)")
+
+    for level in LEVELS:
+        placed = os.path.join("build", level, "placed.def")
+        if not os.path.exists(placed):
+            record(f"early-{level}", False, f"{placed} missing")
+            record(f"floorplan-{level}", False, f"{placed} missing")
+            record(f"place-{level}", False, f"{placed} missing")
+            continue
+
+        # Constraints and taps on the placed layout
+        out = os.path.join(SIGNOFF_OUT, level + ".early")
+        code, seconds, tail = run(f"early-{level}",
+                                  f"signoff run signoff/{level}.toml --early {placed} --out {out}")
+        verdict = signoff_verdict(tail)
+        record(f"early-{level}", code == 0 and verdict in ("PARTIAL", "OPEN", "PASS"),
+               f"{verdict} exit {code} ({seconds:.0f} s)")
+
+        # Floorplan and scan targets
+        code, seconds, tail = run(f"floorplan-{level}",
+                                  f"python3 scripts/check_floorplan.py {level} {placed}")
+        listed = "check_floorplan" in keys
+        if code == 0:
+            record(f"floorplan-{level}", True, "targets met")
+        else:
+            failures = [line for line in tail if "FAIL" in line]
+            record(f"floorplan-{level}", listed, ("listed in pending: " if listed else "not listed: ")
+                   + "; ".join(failures[:3]))
+
+        # Slack, illegal macros and unconnected supplies at placement
+        key = f"place_slack_{level}"
+        try:
+            figures = place_report(level)
+        except (OSError, ValueError) as error:
+            record(f"place-{level}", False, str(error))
+            continue
+        negative = {name: value for name, value in figures.items() if value < 0}
+        faults = flow_log_faults(level)
+        if faults:
+            record(f"place-{level}", False, "; ".join(faults[:3]))
+        elif negative and key not in keys:
+            record(f"place-{level}", False, f"negative slack not in pending ({key}): {negative}")
+        elif not negative and key in keys:
+            record(f"place-{level}", False, f"pending row {key} lists no failure any more")
+        else:
+            record(f"place-{level}", True, f"slack {figures}" + (" (listed in pending)" if negative else ""))
+
+    passed = sum(1 for _, ok, _ in results if ok)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
