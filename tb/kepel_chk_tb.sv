@@ -56,6 +56,14 @@ module kepel_chk_tb;
   localparam int     SWEEP_FAB          = 8;
   localparam int     SWEEP_REF          = 6;
   localparam int     SWEEP_OUT          = 4;
+  localparam int     EDGE_LENGTH        = 131072;
+  localparam int     EDGE_SPACING       = 1040;
+  localparam int     STORE_SEGMENTS     = 4;
+  localparam int     STORE_TAIL         = 3000;
+  localparam real    BYPASS_MIN_NS      = 8000.0;
+  localparam real    SETTLE_NS          = 640.0;
+  localparam real    SECOND_WRITE_NS    = 450.0;
+  localparam int     STORE_CUTS [2]     = '{21, 22};
 
   // Masks of the refusal and deadlock runs
   localparam bit [31:0] REFUSAL_STRICT  = 32'hFFC00000;
@@ -935,10 +943,11 @@ module kepel_chk_tb;
     end
   endfunction
 
-  function automatic kepel_chk_tb_object planned_object(input int length, input int at [$], input bit strict_hit [$]);
+  function automatic kepel_chk_tb_object planned_object(input int length, input int at [$], input bit strict_hit [$],
+                                                        input bit edge_hits = 1'b0);
     kepel_chk_tb_object item;
     item = new_object(length);
-    if (!item.fill_planned(at, strict_hit, DEFAULT_STRICT, DEFAULT_LOOSE)) begin
+    if (!item.fill_planned(at, strict_hit, DEFAULT_STRICT, DEFAULT_LOOSE, edge_hits)) begin
       fail($sformatf("no content found with the %0d planned hits of a %0d-byte object", at.size(), length));
     end
     item.set_masks(DEFAULT_STRICT, DEFAULT_LOOSE);
@@ -968,6 +977,50 @@ module kepel_chk_tb;
       if (item.shared_cuts(segment, 0) == 0 && item.overflows(0) != 0) return item;
     end
     fail($sformatf("no hit pattern found whose segment at byte %0d misses the true cuts", segment));
+    return item;
+  endfunction
+
+  // Every segment after the first opens with five loose hits in its
+  // first 16 bytes, which are not cuts, and a loose hit at cut_at (21 or
+  // 22) that the true sequence cuts, because the chunk left open by the
+  // segment before reaches 4,096 bytes at byte 21. The engine's own
+  // sequence meets the true one at the strict hit at byte 2,000.
+  function automatic kepel_chk_tb_object store_object(input int cut_at);
+    kepel_chk_tb_object item;
+    int                 at [$];
+    bit                 strict_hit [$];
+    int                 open_bytes;
+    int                 base;
+    int                 found;
+    open_bytes = CHUNK_STRICT - 22;
+    for (int segment = 0; segment < STORE_SEGMENTS; segment++) begin
+      base = segment * CHUNK_MAX;
+      if (segment == 0) begin
+        at = '{3000, 6000, 9000};
+        strict_hit = '{1'b1, 1'b1, 1'b1};
+      end else begin
+        for (int k = 1; k < 16; k += 3) begin
+          at.push_back(base + k);
+          strict_hit.push_back(1'b0);
+        end
+        at.push_back(base + cut_at);
+        strict_hit.push_back(1'b0);
+        for (int k = 2000; k < 12000; k += 3000) begin
+          at.push_back(base + k);
+          strict_hit.push_back(1'b1);
+        end
+      end
+      at.push_back(base + CHUNK_MAX - 1 - open_bytes);
+      strict_hit.push_back(1'b1);
+    end
+    item = planned_object(STORE_SEGMENTS * CHUNK_MAX + STORE_TAIL, at, strict_hit);
+
+    // Shape check: a true cut at cut_at in every later segment
+    found = 0;
+    foreach (item.cuts[0][i]) begin
+      if (item.cuts[0][i] >= CHUNK_MAX && item.cuts[0][i] % CHUNK_MAX == cut_at) found++;
+    end
+    if (found != STORE_SEGMENTS - 1) fail($sformatf("queued records: %0d true cuts at byte %0d of a segment, expected %0d", found, cut_at, STORE_SEGMENTS - 1));
     return item;
   endfunction
 
@@ -1054,6 +1107,26 @@ module kepel_chk_tb;
     end
     measure_sustained(PERIODIC_WARM, 1'b0, "records periodic at a hit overflow the list");
     wait_drain(DRAIN_LIMIT_NS, "periodic");
+
+    // Strict hits at the edges of the strict range, one in each byte
+    // lane per segment, over eight segments so that every engine gets some
+    begin
+      int at [$];
+      bit strict_hit [$];
+      for (int k = 0; (k + 1) * EDGE_SPACING + 16 < EDGE_LENGTH; k++) begin
+        at.push_back((k + 1) * EDGE_SPACING + k % 16);
+        strict_hit.push_back(1'b1);
+      end
+      item = planned_object(EDGE_LENGTH, at, strict_hit, 1'b1);
+      if (item.cuts[0].size() != at.size() + 1) fail($sformatf("edge hits: %0d true cuts, expected %0d", item.cuts[0].size(), at.size() + 1));
+      foreach (at[i]) begin
+        bit [31:0] hash;
+        hash = item.hash_at(at[i]);
+        if (hash >= 32'h2000 && hash < (~DEFAULT_STRICT + 32'd1) - 32'h2000) fail($sformatf("edge hits: hash 0x%08h at byte %0d", hash, at[i]));
+      end
+      send(item);
+      wait_drain(DRAIN_LIMIT_NS, "periodic, hits at the edges of the strict range");
+    end
   endtask
 
   // A forced refusal and a long output stall, then the sustained rate
@@ -1327,6 +1400,7 @@ module kepel_chk_tb;
 
   // Configuration registers, handshake, apply and PLL sequence
   task automatic run_registers();
+    real                start_ns;
     bit [31:0]          value;
     bit [31:0]          status;
     kepel_chk_tb_object item;
@@ -1404,13 +1478,43 @@ module kepel_chk_tb;
     send(new_object(20000));
     wait_drain(DRAIN_LIMIT_NS, "registers, DIV 120");
 
-    // Bypass: the core runs on the reference clock
+    // Bypass: the core runs on the reference clock, so one segment
+    // takes at least 1,024 reference cycles to hash
     pll_change(32'h100 | 32'd141, "bypass");
-    send(new_object(2048));
-    wait_drain(DRAIN_LIMIT_NS, "registers, bypass");
+    drain_timed(CHUNK_MAX, 1'b1, "registers, bypass");
+
+    // A write during the settling starts the sequence again, so the core
+    // stays in reset for the settling time after the second write
+    reset_event(CAUSE_CORE);
+    reg_write_word(REG_PLL_CTRL, PLL_CTRL_RESET);
+    #(SECOND_WRITE_NS * 1ns);
+    reg_write_word(REG_PLL_CTRL, 32'h100 | 32'd141);
+    start_ns = now_ns();
+    wait_core_ready("bypass written twice");
+    if (now_ns() - start_ns < SETTLE_NS) begin
+      fail($sformatf("bypass written again during the settling: core running %0.0f ns after the write, expected %0.0f ns at least",
+                     now_ns() - start_ns, SETTLE_NS));
+    end
+    note($sformatf("bypass written twice: core running %0.0f ns after the second write", now_ns() - start_ns));
+    reg_expect(REG_PLL_CTRL, 32'h100 | 32'd141, "bypass written twice");
+    sync_masks("bypass written twice");
+    drain_timed(CHUNK_MAX, 1'b1, "registers, bypass written twice");
+
     pll_change(PLL_CTRL_RESET, "DIV 141");
-    send(new_object(20000));
-    wait_drain(DRAIN_LIMIT_NS, "registers, DIV 141");
+    drain_timed(CHUNK_MAX, 1'b0, "registers, DIV 141");
+  endtask
+
+  // One segment's object, timed from its send to its last descriptor
+  task automatic drain_timed(input int length, input bit bypass, input string what);
+    real start_ns;
+    real taken_ns;
+    start_ns = now_ns();
+    send(new_object(length));
+    wait_drain(DRAIN_LIMIT_NS, what);
+    taken_ns = now_ns() - start_ns;
+    if (bypass && taken_ns < BYPASS_MIN_NS) fail($sformatf("%s: %0.0f ns, too fast for the reference clock", what, taken_ns));
+    if (!bypass && taken_ns >= BYPASS_MIN_NS) fail($sformatf("%s: %0.0f ns, too slow for the PLL clock", what, taken_ns));
+    note($sformatf("%s: %0d bytes in %0.0f ns", what, length, taken_ns));
   endtask
 
   task automatic pll_change(input bit [31:0] setting, input string what);
@@ -1495,6 +1599,30 @@ module kepel_chk_tb;
     send(new_object(3000));
     wait_drain(DRAIN_LIMIT_NS, "core reset, descriptors held");
     if (!item.abort_seen) fail($sformatf("object 0x%08h: no abort descriptor after a core reset cut its output", item.id));
+
+    // A second abort, so that ABORT_COUNT has counted more than one
+    item = new_object(4096);
+    send(item);
+    while (item.out_beats == 0) @(negedge fab_clk);
+    out_hold_low = 1'b1;
+    wait_fab(20);
+    pulse_resets(1'b1, 1'b0, 1'b0, 100);
+    out_hold_low = 1'b0;
+    wait_core_ready("core reset, second abort");
+    wait_drain(DRAIN_LIMIT_NS, "core reset, second abort");
+    if (!item.abort_seen) fail($sformatf("object 0x%08h: no abort descriptor after a core reset cut its output", item.id));
+    check_counters("core reset, second abort");
+
+    // First records after a core reset, each continuing segment opening
+    // with a record of five hits and a cut one record later, in byte lane
+    // 5 and then in lane 6
+    foreach (STORE_CUTS[i]) begin
+      pulse_resets(1'b1, 1'b0, 1'b0, 100);
+      wait_core_ready("core reset, queued records");
+      sync_masks("core reset, queued records");
+      send(store_object(STORE_CUTS[i]));
+      wait_drain(DRAIN_LIMIT_NS, $sformatf("core reset, queued records, cut at byte %0d", STORE_CUTS[i]));
+    end
 
     // Fabric reset alone in the middle of an object; the bridge starts a
     // new object in the first cycle after it

@@ -173,19 +173,17 @@ package kepel_chk_tb_pkg;
       return hash;
     endfunction
 
-    // Choose the two bytes that end at a byte so that its hash is a
-    // strict hit, or a loose hit that is not strict. The masks must be
-    // runs of top bits, so a hit is a hash below 2^(32 - bits).
-    function bit place_hit(input int index, input bit strict_hit, input bit [31:0] strict, input bit [31:0] loose);
-      bit [31:0] low;
-      bit [31:0] width;
+    // Choose the two bytes that end at a byte so that its hash falls in
+    // [low, low + width). A gear_bit of 0 to 31 also asks that bit of the
+    // last byte's own gear word to equal gear_value. The byte before
+    // stays clear of the loose mask.
+    function bit place_range(input int index, input bit [31:0] low, input bit [31:0] width, input bit [31:0] loose,
+                             input int gear_bit, input bit gear_value, input int attempts);
       bit [31:0] prior;
       bit [31:0] partial;
       bit [31:0] need;
       int        first;
-      low = strict_hit ? 32'd0 : ~strict + 32'd1;
-      width = (strict_hit ? ~strict + 32'd1 : ~loose + 32'd1) - low;
-      for (int attempt = 0; attempt < 16; attempt++) begin
+      for (int attempt = 0; attempt < attempts; attempt++) begin
         prior = index >= 2 ? hash_at(index - 2) : 32'd0;
         if ((prior & loose) == 0) begin
           data[index - 2] = 8'(random_word());
@@ -202,15 +200,42 @@ package kepel_chk_tb_pkg;
             bit [7:0] top;
             top = side == 0 ? 8'((need + low) >> 24) : 8'((need + low + width - 32'd1) >> 24);
             foreach (gear_bucket[top][k]) begin
-              if (gear_word[gear_bucket[top][k]] - need - low < width) begin
+              bit [7:0] last;
+              last = gear_bucket[top][k];
+              if (gear_bit >= 0 && gear_word[last][gear_bit] != gear_value) continue;
+              if (gear_word[last] - need - low < width) begin
                 data[index - 1] = upper;
-                data[index] = gear_bucket[top][k];
+                data[index] = last;
                 return 1'b1;
               end
             end
           end
         end
         if (index >= 2) data[index - 2] = 8'(random_word());
+      end
+      return 1'b0;
+    endfunction
+
+    // A strict hit, or a loose hit that is not strict. The masks must be
+    // runs of top bits, so a hit is a hash below 2^(32 - bits).
+    function bit place_hit(input int index, input bit strict_hit, input bit [31:0] strict, input bit [31:0] loose);
+      bit [31:0] low;
+      bit [31:0] width;
+      low = strict_hit ? 32'd0 : ~strict + 32'd1;
+      width = (strict_hit ? ~strict + 32'd1 : ~loose + 32'd1) - low;
+      return place_range(index, low, width, loose, -1, 1'b0, 16);
+    endfunction
+
+    // A strict hit within 2^13 of an edge of the strict range, on the
+    // side that bit 13 of the byte's own gear word points to. An error
+    // of that bit in the hash of the byte then moves the hash out of the
+    // strict range, so such hits reach the low bits of every hash term.
+    function bit place_edge_hit(input int index, input bit [31:0] strict, input bit [31:0] loose);
+      bit [31:0] edge_value;
+      edge_value = ~strict + 32'd1;
+      for (int round = 0; round < 64; round++) begin
+        if (place_range(index, 32'd0, 32'h2000, loose, 13, 1'b1, 4)) return 1'b1;
+        if (place_range(index, edge_value - 32'h2000, 32'h2000, loose, 13, 1'b0, 4)) return 1'b1;
       end
       return 1'b0;
     endfunction
@@ -235,7 +260,8 @@ package kepel_chk_tb_pkg;
       return 1'b1;
     endfunction
 
-    function bit fill_planned(input int at [$], input bit strict_hit [$], input bit [31:0] strict, input bit [31:0] loose);
+    function bit fill_planned(input int at [$], input bit strict_hit [$], input bit [31:0] strict, input bit [31:0] loose,
+                              input bit edge_hits = 1'b0);
       bit        none [];
       bit        planned [];
       bit        want_strict [];
@@ -251,7 +277,10 @@ package kepel_chk_tb_pkg;
       for (int attempt = 0; attempt < 8; attempt++) begin
         fill_random();
         good = clear_hits(none, loose);
-        foreach (at[i]) good &= place_hit(at[i], strict_hit[i], strict, loose);
+        foreach (at[i]) begin
+          if (edge_hits && strict_hit[i]) good &= place_edge_hit(at[i], strict, loose);
+          else good &= place_hit(at[i], strict_hit[i], strict, loose);
+        end
         good &= clear_hits(planned, loose);
         hash = 0;
         for (int i = 0; i < length && good; i++) begin
