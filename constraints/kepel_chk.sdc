@@ -111,8 +111,8 @@ set_output_delay {*}$ref -max 5000 $reg_outputs
 set_output_delay {*}$ref -min 0    $reg_outputs
 
 # Test interface, north edge
-# Chains 0 to 31 are the engines' and 32 to 44 the top's core flops,
-# 45 and 46 hold the fabric flops and 47 the reference flops. Shift
+# Chains 0 to 31 are the engines' and 32 to 45 the top's core flops,
+# 46 to 48 hold the fabric flops and 49 the reference flops. Shift
 # gives the tester 3 ns of the 10 ns cycle each way; in functional
 # operation only the scan outputs switch, with a 100 ps budget.
 if {$sdc_mode eq "shift"} {
@@ -120,7 +120,7 @@ if {$sdc_mode eq "shift"} {
 } else {
     set scan_budget 100
 }
-foreach {clock first last} {core_clk 0 44 fab_clk 45 46 ref_clk 47 47} {
+foreach {clock first last} {core_clk 0 45 fab_clk 46 48 ref_clk 49 49} {
     set chain_inputs  {}
     set chain_outputs {}
     for {set chain $first} {$chain <= $last} {incr chain} {

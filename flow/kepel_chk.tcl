@@ -56,9 +56,9 @@ set extra_supplies   {VDDPLL}
 # ----------------------------------------------------------------------
 
 set scan_chain_limit 1500
-set scan_chains      16
+set scan_chains      18
 set scan_in_base     32
-set scan_plan        {fab_clk 45 46 ref_clk 47 47 * 32 44}   ;# clock source, chains
+set scan_plan        {fab_clk 46 48 ref_clk 49 49 * 32 45}   ;# clock source, chains
 set sync_first_stage {*.meta *.meta\[*\]}
 
 # ----------------------------------------------------------------------

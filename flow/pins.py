@@ -137,13 +137,13 @@ def top_plan(box, ports, components):
     for chain in range(16):
         west += [scan_in[chain], scan_out[chain]]
     west += bus(ports, "test_mode") + bus(ports, "scan_en")
-    for chain in range(32, 40):
+    for chain in range(32, 41):
         west += [scan_in[chain], scan_out[chain]]
     for name in ("reg_req", "reg_ack", "reg_write", "reg_addr", "reg_wdata", "reg_rdata"):
         west += bus(ports, name)
     west += bus(ports, "core_rst_n") + bus(ports, "ref_rst_n") + bus(ports, "ref_clk")
     east = []
-    for chain in range(40, 48):
+    for chain in range(41, len(scan_in)):
         east += [scan_in[chain], scan_out[chain]]
     for chain in range(16, 32):
         east += [scan_in[chain], scan_out[chain]]

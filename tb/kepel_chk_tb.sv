@@ -148,8 +148,8 @@ module kepel_chk_tb;
 
   logic         test_mode;
   logic         scan_en;
-  logic [47:0]  scan_in;
-  logic [47:0]  scan_out;
+  logic [49:0]  scan_in;
+  logic [49:0]  scan_out;
 
   // ------------------------------------------------------------------
   // Design under test
