@@ -8,7 +8,7 @@ module chk_commit #(
   parameter int CUTS      = 17,
   parameter int TABLE     = 8,
   parameter int CUT_DEPTH = 32,
-  parameter int GROUPS    = 8
+  parameter int GROUPS    = 16
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -230,11 +230,11 @@ module chk_commit #(
     end
   end
 
+  // The stage data load in every cycle and are read only with
+  // stage_valid, which keeps the late push out of their enable.
   always_ff @(posedge clk) begin
-    if (cut_push) begin
-      stage_end    <= cut_push_end;
-      stage_offset <= cut_push_offset;
-    end
+    stage_end    <= cut_push_end;
+    stage_offset <= cut_push_offset;
   end
 
   chk_commit_fifo #(
@@ -278,11 +278,14 @@ module chk_commit #(
   // cycle. A separate start cycle would put the last decision at the
   // eighth cycle. The buffer holds still from the turn until cmt_free.
   //
-  // The select and the last cut are kept in one copy for each group of
-  // hits and one for the rest, which bounds their fan-out. Synthesis must
-  // keep these equal registers apart.
+  // The select is kept in one copy for each group of hits and one for
+  // the rest, and the last cut in one copy for each group of hits, one
+  // for the rest and one for each half of the cuts. This bounds their
+  // fan-out. Synthesis must keep these equal registers apart.
+  localparam int COPIES = GROUPS + 3;
+
   logic [GROUPS:0][ENGINES-1:0] select_copy;
-  logic signed [14:0]           last_copy [GROUPS+1];
+  logic signed [14:0]           last_copy [COPIES];
 
   always_ff @(posedge clk) begin
     for (int g = 0; g <= GROUPS; g++) begin
@@ -370,7 +373,8 @@ module chk_commit #(
   chk_commit_step #(
     .HITS       (HITS),
     .CUTS       (CUTS),
-    .GROUPS     (GROUPS)
+    .GROUPS     (GROUPS),
+    .COPIES     (COPIES)
   ) u_step (
     .read_out   (state == READ),
     .last_cut   (last_copy),
@@ -451,7 +455,7 @@ module chk_commit #(
   assign copy_hold = (state == WALK || state == READ) && !cut_space;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g <= GROUPS; g++) begin
+    for (int g = 0; g < COPIES; g++) begin
       if (state == IDLE) begin
         last_copy[g] <= 15'(turn_at);
       end else if (!copy_hold) begin
@@ -469,11 +473,14 @@ module chk_commit #(
     end else begin
       accept_pending <= 1'b0;
 
+      // The count is read only in STEP, so it runs there without waiting
+      // for the step's result.
+      steps <= state == STEP ? steps + 1'b1 : '0;
+
       case (state)
         IDLE: begin
           if (turn) begin
             select <= head_engine;
-            steps  <= '0;
             if (head_first || head_refused) begin
               accept_pending <= 1'b1;
               state          <= READ;
@@ -498,8 +505,6 @@ module chk_commit #(
             state          <= READ;
           end else if (steps == 2'(STEPS - 1)) begin
             state <= REFUSE;
-          end else begin
-            steps <= steps + 1'b1;
           end
         end
 

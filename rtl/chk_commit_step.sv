@@ -5,12 +5,14 @@
 module chk_commit_step #(
   parameter int HITS   = 64,
   parameter int CUTS   = 17,
-  parameter int GROUPS = 8
+  parameter int GROUPS = 8,
+  parameter int COPIES = GROUPS + 3
 ) (
   input  logic                         read_out,
 
-  // last true cut, one copy per group of hits and one for the rest
-  input  logic signed [14:0]           last_cut [GROUPS+1],
+  // last true cut, one copy per group of hits, one for the maximum
+  // length and the end, and one for each half of the cuts
+  input  logic signed [14:0]           last_cut [COPIES],
 
   input  logic [$clog2(HITS+1)-1:0]    hit_count,
   input  logic [HITS-1:0][13:0]        hit_offset,
@@ -32,11 +34,13 @@ module chk_commit_step #(
   localparam int CW   = $clog2(CUTS + 1);
   localparam int SPAN = (HITS + GROUPS - 1) / GROUPS;
 
-  logic signed [15:0] last_wide [GROUPS+1];
+  localparam int HALF = (CUTS + 1) / 2;
+
+  logic signed [15:0] last_wide [COPIES];
   logic signed [15:0] last;
 
   always_comb begin
-    for (int g = 0; g <= GROUPS; g++) begin
+    for (int g = 0; g < COPIES; g++) begin
       last_wide[g] = $signed({last_cut[g][14], last_cut[g]});
     end
   end
@@ -49,12 +53,14 @@ module chk_commit_step #(
 
   // The size limits are taken off each hit's offset, which does not
   // change during the walk, so no adder lies between the last cut and
-  // the compares.
+  // the compares. Hits are in byte order, so over the used hits each
+  // reach vector is a run of zeros followed by a run of ones.
   logic [HITS-1:0] hit_used;
   logic [HITS-1:0] reach_strict;
   logic [HITS-1:0] reach_loose;
   logic [HITS-1:0] reach_max;
-  logic [HITS-1:0] candidate;
+  logic [HITS-1:0] strict_candidate;
+  logic [HITS-1:0] loose_first;
 
   always_comb begin
     for (int i = 0; i < HITS; i++) begin
@@ -62,39 +68,91 @@ module chk_commit_step #(
       reach_strict[i] = $signed({2'b00, hit_offset[i]}) - 16'sd1024 >= last_wide[i / SPAN];
       reach_loose[i]  = $signed({2'b00, hit_offset[i]}) - 16'sd4096 >= last_wide[i / SPAN];
       reach_max[i]    = $signed({2'b00, hit_offset[i]}) - 16'sd16384 >= last_wide[i / SPAN];
-      candidate[i]    = hit_used[i] && ((hit_strict[i] && reach_strict[i] && !reach_loose[i])
-                                     || (reach_loose[i] && !reach_max[i]));
     end
   end
+
+  // Every strict candidate lies before every loose one, so a strict
+  // candidate wins when there is one. The first loose candidate is the
+  // rising edge of reach_loose and needs no priority search.
+  assign strict_candidate = hit_used & hit_strict & reach_strict & ~reach_loose;
+  assign loose_first      = hit_used & reach_loose & ~reach_max & ~(reach_loose << 1);
 
   // ------------------------------------------------------------------
   // First candidate
   // ------------------------------------------------------------------
 
-  // Hits are in byte order, so every strict candidate lies before every
-  // loose one and the first candidate is the rule's choice.
-  function automatic logic [HITS-1:0] earlier(input logic [HITS-1:0] vector);
-    logic [HITS-1:0] span;
+  // The strict search runs in groups of SPAN hits. Each group picks its
+  // own first candidate while the first group with a candidate is found.
+  function automatic logic [SPAN-1:0] earlier(input logic [SPAN-1:0] vector);
+    logic [SPAN-1:0] span;
     span = vector << 1;
-    for (int width = 1; width < HITS; width = width * 2) begin
+    for (int width = 1; width < SPAN; width = width * 2) begin
       span = span | (span << width);
     end
     return span;
   endfunction
 
-  logic [HITS-1:0] hit_first;
-  logic            hit_any;
-  logic [14:0]     hit_pick;
+  function automatic logic [GROUPS-1:0] earlier_group(input logic [GROUPS-1:0] vector);
+    logic [GROUPS-1:0] span;
+    span = vector << 1;
+    for (int width = 1; width < GROUPS; width = width * 2) begin
+      span = span | (span << width);
+    end
+    return span;
+  endfunction
 
-  assign hit_first = candidate & ~earlier(candidate);
-  assign hit_any   = |candidate;
+  logic [GROUPS-1:0][SPAN-1:0] group_candidate;
+  logic [GROUPS-1:0][SPAN-1:0] group_hit_first;
+  logic [GROUPS-1:0][14:0]     group_pick;
+  logic [GROUPS-1:0]           group_any;
+  logic [GROUPS-1:0]           group_first;
+  logic [14:0]                 strict_pick;
+  logic                        strict_any;
+  logic [14:0]                 loose_pick;
+  logic                        loose_any;
+  logic [14:0]                 hit_pick;
+  logic                        hit_any;
 
   always_comb begin
-    hit_pick = '0;
+    group_candidate = '0;
     for (int i = 0; i < HITS; i++) begin
-      hit_pick = hit_pick | ({15{hit_first[i]}} & {hit_cut[i], hit_offset[i]});
+      group_candidate[i / SPAN][i % SPAN] = strict_candidate[i];
     end
   end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_hit_first[g] = group_candidate[g] & ~earlier(group_candidate[g]);
+      group_any[g]       = |group_candidate[g];
+      group_pick[g]      = '0;
+      for (int k = 0; k < SPAN; k++) begin
+        if (g * SPAN + k < HITS) begin
+          group_pick[g] = group_pick[g] | ({15{group_hit_first[g][k]}} & {hit_cut[g * SPAN + k], hit_offset[g * SPAN + k]});
+        end
+      end
+    end
+  end
+
+  assign group_first = group_any & ~earlier_group(group_any);
+  assign strict_any  = |group_any;
+
+  always_comb begin
+    strict_pick = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      strict_pick = strict_pick | ({15{group_first[g]}} & group_pick[g]);
+    end
+  end
+
+  always_comb begin
+    loose_pick = '0;
+    for (int i = 0; i < HITS; i++) begin
+      loose_pick = loose_pick | ({15{loose_first[i]}} & {hit_cut[i], hit_offset[i]});
+    end
+  end
+
+  assign loose_any = |loose_first;
+  assign hit_any   = strict_any || loose_any;
+  assign hit_pick  = strict_any ? strict_pick : loose_pick;
 
   // ------------------------------------------------------------------
   // Listed cuts
@@ -115,8 +173,8 @@ module chk_commit_step #(
 
   always_comb begin
     for (int i = 0; i < CUTS; i++) begin
-      cut_after[i]  = CW'(i) < cut_count && $signed({2'b00, cut_offset[i]}) > last;
-      cut_at_max[i] = CW'(i) < cut_count && cut_offset[i] == max_offset;
+      cut_after[i]  = CW'(i) < cut_count && $signed({2'b00, cut_offset[i]}) > last_wide[GROUPS + 1 + i / HALF];
+      cut_at_max[i] = CW'(i) < cut_count && cut_offset[i] == last_cut[GROUPS + 1 + i / HALF][13:0];
     end
   end
 
