@@ -106,14 +106,14 @@ The south edge follows the fabric bridge's order, west to east: for each byte
 ``fab_rst_n`` (1,225 pins). The bridge must keep the same order on its north
 edge. The north edge carries, west to east, ``ref_clk``, ``ref_rst_n``,
 ``core_rst_n``, the register port, ``test_mode``, ``scan_en``, ``scan_in`` and
-``scan_out`` (176 pins). The PLL and its 10 um halo sit at the north edge in the
+``scan_out`` (180 pins). The PLL and its 10 um halo sit at the north edge in the
 centre column, and no top-level wire or cell may enter the halo on M1 to M7.
 
 7. Scan
 =======
 
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
-bypass the PLL, so every chain runs on the reference clock. The 48 chains map
+bypass the PLL, so every chain runs on the reference clock. The 50 chains map
 to the ports as below. Each chain holds flops of one clock domain only, and
 needs no lockup latch. The flop counts are those of the current placement.
 
@@ -121,15 +121,12 @@ needs no lockup latch. The flop counts are those of the current placement.
 Chains    Flops                                                            Flops a chain
 ========  ===============================================================  ==============================
 0 to 31   chain ``8e + c`` is chain ``c`` of ``u_engine<e>`` (e = 0 to 3)  815 or 816
-32 to 44  the top's core-domain flops                                      1,532 or 1,533 (19,927 in all)
-45 to 46  the top's fabric-domain flops                                    1,528 (3,056 in all)
-47        the top's reference-domain flops                                 329
+32 to 45  the top's core-domain flops                                      1,436 or 1,437 (20,110 in all)
+46 to 48  the top's fabric-domain flops                                    1,018 or 1,019 (3,056 in all)
+49        the top's reference-domain flops                                 329
 ========  ===============================================================  ==============================
 
-The top's core and fabric chains are longer than the limit of 1,500 flops a
-chain. Holding them to it would need 18 chains for the top's own flops, two
-more than its scan ports give. This is an open item of the block. The flow
-reports the length of every chain with the views. The resets must be applied
+Every chain is within the limit of 1,500 flops. The resets must be applied
 after ``test_mode`` falls.
 
 8. State
