@@ -383,6 +383,7 @@ module chk_emit #(
   logic       rec_valid;
   logic       rec_abort;
   logic [1:0] rec_pair;
+  logic [3:0] rec_select;
   logic       rec_mid;
   logic [5:0] rec_mid_pos;
   logic       rec_last;
@@ -398,6 +399,7 @@ module chk_emit #(
     if (read_go || abort_go) begin
       rec_abort   <= abort_go;
       rec_pair    <= read_ptr[1:0];
+      rec_select  <= 4'b0001 << read_ptr[1:0];
       rec_mid     <= mark_mid || mid_held;
       rec_mid_pos <= mark_mid ? cut0_offset[5:0] : mid_held_pos;
       rec_last    <= obj_last;
@@ -407,7 +409,7 @@ module chk_emit #(
   end
 
   // ------------------------------------------------------------------
-  // Output register and skid register
+  // Output register and skid registers
   // ------------------------------------------------------------------
 
   typedef struct packed {
@@ -417,41 +419,108 @@ module chk_emit #(
     logic         last;
     logic [5:0]   end_pos;
     logic [31:0]  obj;
-    logic [511:0] data;
   } beat_t;
 
-  beat_t arriving;
-  beat_t out_beat;
-  beat_t skid_beat;
-  logic  out_valid;
-  logic  skid_valid;
-  logic  pop;
+  beat_t        arriving;
+  beat_t        out_beat;
+  beat_t        skid_beat [2];
+  logic [511:0] out_data;
+  logic [511:0] skid_data [2];
+  logic         out_valid;
+  logic [1:0]   skid_count;
+  logic         pop;
 
   assign arriving = '{aborted: rec_abort, mid: rec_mid, mid_pos: rec_mid_pos, last: rec_last,
-                      end_pos: rec_end_pos, obj: rec_obj, data: ram_rdata[rec_pair]};
+                      end_pos: rec_end_pos, obj: rec_obj};
 
-  // A read is started only if the two registers can take it with no
-  // further pop, so the ring needs no read replay.
-  assign room = ({1'b0, out_valid} + {1'b0, skid_valid} + {1'b0, rec_valid} - {1'b0, pop}) <= 2'd1;
+  logic       load_out;
+  logic       skid_any;
+  logic [2:0] occupancy;
+  logic [2:0] occupancy_next;
+
+  assign load_out = pop || !out_valid;
+  assign skid_any = skid_count != 2'd0;
+
+  // A read is started only if the output register and the two skid
+  // registers can take it with no pop, so the ring needs no read replay.
+  // The room flag leaves out this cycle's pop and is registered, because
+  // the readies come from the egress and the macro pins must not wait
+  // for them.
+  assign occupancy      = {2'd0, out_valid} + {1'b0, skid_count} + {2'd0, rec_valid};
+  assign occupancy_next = occupancy - {2'd0, pop} + {2'd0, read_go || abort_go};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) room <= 1'b1;
+    else        room <= occupancy_next <= 3'd2;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) room == (occupancy <= 3'd2))
+    else $error("room flag differs from the occupancy");
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (pop || !out_valid) begin
-      out_valid  <= skid_valid || rec_valid;
-      skid_valid <= skid_valid && rec_valid;
+      skid_count <= 2'd0;
+    end else if (load_out) begin
+      out_valid  <= skid_any || rec_valid;
+      skid_count <= skid_any ? skid_count - 2'd1 + {1'b0, rec_valid} : 2'd0;
     end else if (rec_valid) begin
-      skid_valid <= 1'b1;
+      skid_count <= skid_count + 2'd1;
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (rec_valid && !load_out) |-> (skid_count != 2'd2))
+    else $error("read beat with no free skid register");
+
+  // Skid entry 0 is the older one
   always_ff @(posedge clk) begin
-    if (pop || !out_valid) begin
-      if (skid_valid)     out_beat <= skid_beat;
+    if (load_out) begin
+      if (skid_any)       out_beat <= skid_beat[0];
       else if (rec_valid) out_beat <= arriving;
     end
-    if (rec_valid && ((out_valid && !pop) || skid_valid)) skid_beat <= arriving;
+
+    if (load_out && skid_any) begin
+      skid_beat[0] <= (skid_count == 2'd2 || !rec_valid) ? skid_beat[1] : arriving;
+      if (rec_valid) skid_beat[1] <= arriving;
+    end else if (rec_valid && !load_out) begin
+      if (skid_count == 2'd0) skid_beat[0] <= arriving;
+      else                    skid_beat[1] <= arriving;
+    end
+  end
+
+  // Beat data as a flat AND-OR of one-hot selects, to keep the macro
+  // read paths short. The select terms are exclusive.
+  logic out_keep;
+  logic out_from_skid;
+  logic out_from_ram;
+  logic skid_keep;
+  logic skid_from_next;
+  logic skid_from_ram;
+
+  assign out_from_skid  = load_out && skid_any;
+  assign out_from_ram   = load_out && !skid_any && rec_valid;
+  assign out_keep       = !out_from_skid && !out_from_ram;
+  assign skid_from_ram  = rec_valid && (load_out ? skid_count == 2'd1 : skid_count == 2'd0);
+  assign skid_from_next = load_out && skid_any && !skid_from_ram;
+  assign skid_keep      = !skid_from_next && !skid_from_ram;
+
+  always_ff @(posedge clk) begin
+    out_data     <= ({512{out_keep}}      & out_data)
+                  | ({512{out_from_skid}} & skid_data[0])
+                  | ({512{out_from_ram && rec_select[0]}} & ram_rdata[0])
+                  | ({512{out_from_ram && rec_select[1]}} & ram_rdata[1])
+                  | ({512{out_from_ram && rec_select[2]}} & ram_rdata[2])
+                  | ({512{out_from_ram && rec_select[3]}} & ram_rdata[3]);
+    skid_data[0] <= ({512{skid_keep}}      & skid_data[0])
+                  | ({512{skid_from_next}} & skid_data[1])
+                  | ({512{skid_from_ram && rec_select[0]}} & ram_rdata[0])
+                  | ({512{skid_from_ram && rec_select[1]}} & ram_rdata[1])
+                  | ({512{skid_from_ram && rec_select[2]}} & ram_rdata[2])
+                  | ({512{skid_from_ram && rec_select[3]}} & ram_rdata[3]);
+    if (rec_valid && (load_out ? skid_count == 2'd2 : skid_count == 2'd1)) begin
+      skid_data[1] <= ram_rdata[rec_pair];
+    end
   end
 
   // ------------------------------------------------------------------
@@ -495,7 +564,7 @@ module chk_emit #(
   assign dsc_fire  = edc_valid && edc_ready;
   assign pop       = beat_fire || (out_beat.aborted && dsc_fire);
 
-  assign emt_data      = out_beat.data;
+  assign emt_data      = out_data;
   assign emt_cut_valid = out_beat.mid;
   assign emt_cut_pos   = out_beat.mid_pos;
   assign emt_last      = out_beat.last;
