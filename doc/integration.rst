@@ -121,7 +121,7 @@ needs no lockup latch. The flop counts are those of the current placement.
 Chains    Flops                                                            Flops a chain
 ========  ===============================================================  ==============================
 0 to 31   chain ``8e + c`` is chain ``c`` of ``u_engine<e>`` (e = 0 to 3)  815 or 816
-32 to 45  the top's core-domain flops                                      1,436 or 1,437 (20,110 in all)
+32 to 45  the top's core-domain flops                                      1,476 or 1,477 (20,674 in all)
 46 to 48  the top's fabric-domain flops                                    1,018 or 1,019 (3,056 in all)
 49        the top's reference-domain flops                                 329
 ========  ===============================================================  ==============================
