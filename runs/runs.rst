@@ -16,18 +16,20 @@ macros. The records beside this file give cause and fix.
 
 .. table:: Runs of the flow
 
-   =====  ==========  ==============  =========  ==========  ========  =======  =========  ===========  ==========  ========================
-   Run    Level       Stage reached   WNS (ps)   TNS (ns)    Hold      Overflow DRC        Cells        Area (um2)  Record
-   =====  ==========  ==============  =========  ==========  ========  =======  =========  ===========  ==========  ========================
-   E1     chk_engine  placement       0.0        0.00        not run   not run  not run    41,086       n/a         first_placement.rst
-   T1     kepel_chk   placement       -228.6     -109.8      not run   not run  not run    217,184      n/a         first_placement.rst
-   T2     kepel_chk   placement       -191.4     -92.0       not run   not run  not run    217,232      n/a         first_placement.rst
-   T3     kepel_chk   placement       -53.8      -5.1        not run   not run  not run    127,182      n/a         commit_rebuild.rst
-   T4     kepel_chk   placement       -170.2     -27.3       not run   not run  not run    128,500      n/a         segment_bands.rst
-   T5     kepel_chk   placement       -27.5      -0.43       not run   not run  not run    131,136      n/a         segment_bands.rst
-   E2     chk_engine  placement       0.0        0.00        not run   not run  not run    40,043       5,615       segment_bands.rst
-   T6     kepel_chk   placement       -21.6      -0.18       not run   not run  not run    130,363      18,516      segment_bands.rst
-   =====  ==========  ==============  =========  ==========  ========  =======  =========  ===========  ==========  ========================
+   =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
+   Run    Level       Stage reached   WNS (ps)   TNS (ns)    Hold      Overflow  DRC        Cells        Area (um2)  Record
+   =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
+   E1     chk_engine  placement       0.0        0.00        not run   not run   not run    41,086       n/a         first_placement.rst
+   T1     kepel_chk   placement       -228.6     -109.8      not run   not run   not run    217,184      n/a         first_placement.rst
+   T2     kepel_chk   placement       -191.4     -92.0       not run   not run   not run    217,232      n/a         first_placement.rst
+   T3     kepel_chk   placement       -53.8      -5.1        not run   not run   not run    127,182      n/a         commit_rebuild.rst
+   T4     kepel_chk   placement       -170.2     -27.3       not run   not run   not run    128,500      n/a         segment_bands.rst
+   T5     kepel_chk   placement       -27.5      -0.43       not run   not run   not run    131,136      n/a         segment_bands.rst
+   E2     chk_engine  placement       0.0        0.00        not run   not run   not run    40,043       5,615       segment_bands.rst
+   T6     kepel_chk   placement       -21.6      -0.18       not run   not run   not run    130,363      18,516      segment_bands.rst
+   T7     kepel_chk   placement       -66.9      -2.32       not run   not run   not run    131,264      18,568      ring_read.rst
+   T8     kepel_chk   placement       0.0        0.00        not run   not run   not run    136,579      19,376      ring_read.rst
+   =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 The function runs of the sign-off command are listed in the table below.
 
@@ -39,4 +41,6 @@ The function runs of the sign-off command are listed in the table below.
    S1     kepel_chk   lock, design, bench      PASS; 44,927 bytes per kilocycle at 16 positions
    S2     kepel_chk   mutants                  FAIL; 23 of 30 caught (bar 26), control 16 of 20 (bar 14)
    S3     chk_engine  lock, design, bench      PASS, tested through the top as u_engine0 to u_engine3
+   S4     kepel_chk   mutants                  PASS; 26 of 30 caught, control 15 of 20, after the bench was extended
+   S5     kepel_chk   mutants, in CI           PASS; 27 of 30 caught, control 15 of 20, at commit 8b2bb23
    =====  ==========  =======================  ===========================================

@@ -3,9 +3,9 @@
    segment_bands.rst   Segment bus stages placed under the engines
    ----------------------------------------------------------------------
 
-=================================================
+===================================================
 Runs T4 to T6: segment bus stages under the engines
-=================================================
+===================================================
 
 1. Result
 =========
