@@ -44,3 +44,10 @@ The function runs of the sign-off command are listed in the table below.
    S4     kepel_chk   mutants                  PASS; 26 of 30 caught, control 15 of 20, after the bench was extended
    S5     kepel_chk   mutants, in CI           PASS; 27 of 30 caught, control 15 of 20, at commit 8b2bb23
    =====  ==========  =======================  ===========================================
+
+The CI steps were run on a clean clone of commit 8b2bb23 with an empty home
+folder: 11 passed and 0 failed in 22.5 minutes, the mutant check included.
+The placement gate of the CI steps was then seen to fail on a bad input: with
+a stale row ``place_slack_kepel_chk`` added to the pending list of that clone,
+it reported "pending row place_slack_kepel_chk lists no failure any more" and
+the steps ended 10 passed, 1 failed.
