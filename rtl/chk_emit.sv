@@ -382,7 +382,6 @@ module chk_emit #(
 
   logic       rec_valid;
   logic       rec_abort;
-  logic [1:0] rec_pair;
   logic [3:0] rec_select;
   logic       rec_mid;
   logic [5:0] rec_mid_pos;
@@ -398,7 +397,6 @@ module chk_emit #(
   always_ff @(posedge clk) begin
     if (read_go || abort_go) begin
       rec_abort   <= abort_go;
-      rec_pair    <= read_ptr[1:0];
       rec_select  <= 4'b0001 << read_ptr[1:0];
       rec_mid     <= mark_mid || mid_held;
       rec_mid_pos <= mark_mid ? cut0_offset[5:0] : mid_held_pos;
@@ -409,7 +407,24 @@ module chk_emit #(
   end
 
   // ------------------------------------------------------------------
-  // Output register and skid registers
+  // Pair read registers
+  // ------------------------------------------------------------------
+
+  // Each pair's read data is registered beside the pair, because the
+  // four pairs stand across the die and the read data must reach every
+  // byte lane of the egress. A beat's data stays in its pair register
+  // until the next read of that pair, at least four reads later, so the
+  // skid entries below hold only the beat record and its pair.
+  logic [511:0] pair_data [4];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rec_valid && !rec_abort && rec_select[p]) pair_data[p] <= ram_rdata[p];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output register and skid entries
   // ------------------------------------------------------------------
 
   typedef struct packed {
@@ -421,17 +436,30 @@ module chk_emit #(
     logic [31:0]  obj;
   } beat_t;
 
-  beat_t        arriving;
+  beat_t        arrive_beat;
+  logic [3:0]   arrive_select;
+  logic         arrive_valid;
   beat_t        out_beat;
-  beat_t        skid_beat [2];
+  beat_t        skid_beat   [3];
+  logic [3:0]   skid_select [3];
   logic [511:0] out_data;
-  logic [511:0] skid_data [2];
   logic         out_valid;
   logic [1:0]   skid_count;
   logic         pop;
 
-  assign arriving = '{aborted: rec_abort, mid: rec_mid, mid_pos: rec_mid_pos, last: rec_last,
-                      end_pos: rec_end_pos, obj: rec_obj};
+  // Arrival stage, with the data in the pair registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) arrive_valid <= 1'b0;
+    else        arrive_valid <= rec_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      arrive_beat   <= '{aborted: rec_abort, mid: rec_mid, mid_pos: rec_mid_pos, last: rec_last,
+                         end_pos: rec_end_pos, obj: rec_obj};
+      arrive_select <= rec_select;
+    end
+  end
 
   logic       load_out;
   logic       skid_any;
@@ -441,20 +469,21 @@ module chk_emit #(
   assign load_out = pop || !out_valid;
   assign skid_any = skid_count != 2'd0;
 
-  // A read is started only if the output register and the two skid
-  // registers can take it with no pop, so the ring needs no read replay.
-  // The room flag leaves out this cycle's pop and is registered, because
-  // the readies come from the egress and the macro pins must not wait
-  // for them.
-  assign occupancy      = {2'd0, out_valid} + {1'b0, skid_count} + {2'd0, rec_valid};
+  // A read is started only if the output register and the three skid
+  // entries can take it with no pop, so the ring needs no read replay.
+  // Four beats in all also keep a pair register from being written
+  // before its beat has reached the output register. The room flag
+  // leaves out this cycle's pop and is registered, because the readies
+  // come from the egress and the macro pins must not wait for them.
+  assign occupancy      = {2'd0, out_valid} + {1'b0, skid_count} + {2'd0, rec_valid} + {2'd0, arrive_valid};
   assign occupancy_next = occupancy - {2'd0, pop} + {2'd0, read_go || abort_go};
 
   always_ff @(posedge clk) begin
     if (!rst_n) room <= 1'b1;
-    else        room <= occupancy_next <= 3'd2;
+    else        room <= occupancy_next <= 3'd3;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) room == (occupancy <= 3'd2))
+  assert property (@(posedge clk) disable iff (!rst_n) room == (occupancy <= 3'd3))
     else $error("room flag differs from the occupancy");
 
   always_ff @(posedge clk) begin
@@ -462,65 +491,57 @@ module chk_emit #(
       out_valid  <= 1'b0;
       skid_count <= 2'd0;
     end else if (load_out) begin
-      out_valid  <= skid_any || rec_valid;
-      skid_count <= skid_any ? skid_count - 2'd1 + {1'b0, rec_valid} : 2'd0;
-    end else if (rec_valid) begin
+      out_valid  <= skid_any || arrive_valid;
+      skid_count <= skid_any ? skid_count - 2'd1 + {1'b0, arrive_valid} : 2'd0;
+    end else if (arrive_valid) begin
       skid_count <= skid_count + 2'd1;
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (rec_valid && !load_out) |-> (skid_count != 2'd2))
-    else $error("read beat with no free skid register");
+    (arrive_valid && !load_out) |-> (skid_count != 2'd3))
+    else $error("read beat with no free skid entry");
 
-  // Skid entry 0 is the older one
+  // Skid entry 0 is the oldest. An arriving beat goes behind the others.
   always_ff @(posedge clk) begin
     if (load_out) begin
-      if (skid_any)       out_beat <= skid_beat[0];
-      else if (rec_valid) out_beat <= arriving;
+      if (skid_any)          out_beat <= skid_beat[0];
+      else if (arrive_valid) out_beat <= arrive_beat;
     end
 
-    if (load_out && skid_any) begin
-      skid_beat[0] <= (skid_count == 2'd2 || !rec_valid) ? skid_beat[1] : arriving;
-      if (rec_valid) skid_beat[1] <= arriving;
-    end else if (rec_valid && !load_out) begin
-      if (skid_count == 2'd0) skid_beat[0] <= arriving;
-      else                    skid_beat[1] <= arriving;
+    for (int i = 0; i < 3; i++) begin
+      if (load_out && skid_any) begin
+        if (arrive_valid && skid_count == 2'(i + 1)) begin
+          skid_beat[i]   <= arrive_beat;
+          skid_select[i] <= arrive_select;
+        end else if (i < 2) begin
+          skid_beat[i]   <= skid_beat[i + 1];
+          skid_select[i] <= skid_select[i + 1];
+        end
+      end else if (arrive_valid && !load_out && skid_count == 2'(i)) begin
+        skid_beat[i]   <= arrive_beat;
+        skid_select[i] <= arrive_select;
+      end
     end
   end
 
-  // Beat data as a flat AND-OR of one-hot selects, to keep the macro
-  // read paths short. The select terms are exclusive.
-  logic out_keep;
-  logic out_from_skid;
-  logic out_from_ram;
-  logic skid_keep;
-  logic skid_from_next;
-  logic skid_from_ram;
+  // Beat data as a flat AND-OR of one-hot pair selects
+  logic       out_from_skid;
+  logic       out_from_arrive;
+  logic       out_keep;
+  logic [3:0] data_select;
 
-  assign out_from_skid  = load_out && skid_any;
-  assign out_from_ram   = load_out && !skid_any && rec_valid;
-  assign out_keep       = !out_from_skid && !out_from_ram;
-  assign skid_from_ram  = rec_valid && (load_out ? skid_count == 2'd1 : skid_count == 2'd0);
-  assign skid_from_next = load_out && skid_any && !skid_from_ram;
-  assign skid_keep      = !skid_from_next && !skid_from_ram;
+  assign out_from_skid   = load_out && skid_any;
+  assign out_from_arrive = load_out && !skid_any && arrive_valid;
+  assign out_keep        = !out_from_skid && !out_from_arrive;
+  assign data_select     = ({4{out_from_skid}} & skid_select[0]) | ({4{out_from_arrive}} & arrive_select);
 
   always_ff @(posedge clk) begin
-    out_data     <= ({512{out_keep}}      & out_data)
-                  | ({512{out_from_skid}} & skid_data[0])
-                  | ({512{out_from_ram && rec_select[0]}} & ram_rdata[0])
-                  | ({512{out_from_ram && rec_select[1]}} & ram_rdata[1])
-                  | ({512{out_from_ram && rec_select[2]}} & ram_rdata[2])
-                  | ({512{out_from_ram && rec_select[3]}} & ram_rdata[3]);
-    skid_data[0] <= ({512{skid_keep}}      & skid_data[0])
-                  | ({512{skid_from_next}} & skid_data[1])
-                  | ({512{skid_from_ram && rec_select[0]}} & ram_rdata[0])
-                  | ({512{skid_from_ram && rec_select[1]}} & ram_rdata[1])
-                  | ({512{skid_from_ram && rec_select[2]}} & ram_rdata[2])
-                  | ({512{skid_from_ram && rec_select[3]}} & ram_rdata[3]);
-    if (rec_valid && (load_out ? skid_count == 2'd2 : skid_count == 2'd1)) begin
-      skid_data[1] <= ram_rdata[rec_pair];
-    end
+    out_data <= ({512{out_keep}}       & out_data)
+              | ({512{data_select[0]}} & pair_data[0])
+              | ({512{data_select[1]}} & pair_data[1])
+              | ({512{data_select[2]}} & pair_data[2])
+              | ({512{data_select[3]}} & pair_data[3]);
   end
 
   // ------------------------------------------------------------------
