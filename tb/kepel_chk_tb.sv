@@ -46,6 +46,9 @@ module kepel_chk_tb;
   localparam int     F3_AFTER           = 10;
   localparam int     F4_COUNT           = 2;
   localparam int     F4_SMALL           = 6;
+  localparam int     FULL_CHUNKS_LOW    = 14;
+  localparam int     FULL_CHUNKS_HIGH   = 16;
+  localparam int     FULL_TAIL          = 500;
   localparam int     HOLD_CYCLES        = 3000;
   localparam int     HELD_LENGTH        = 20000;
   localparam int     HELD_SPACING       = 1100;
@@ -63,6 +66,8 @@ module kepel_chk_tb;
   localparam real    BYPASS_MIN_NS      = 8000.0;
   localparam real    SETTLE_NS          = 640.0;
   localparam real    SECOND_WRITE_NS    = 450.0;
+  localparam real    TEST_MODE_GAP_NS   = 20.0;
+  localparam real    TEST_HOLD_NS       = 1500.0;
   localparam int     STORE_CUTS [2]     = '{21, 22};
 
   // Masks of the refusal and deadlock runs
@@ -702,7 +707,10 @@ module kepel_chk_tb;
     #300ps;
   endtask
 
-  task automatic pulse_resets(input bit core, input bit fabric, input bit register, input int length_ns);
+  // test_mode may change only inside all three resets, so a toggle waits
+  // until they are low and keeps them low for length_ns after it
+  task automatic pulse_resets(input bit core, input bit fabric, input bit register, input int length_ns,
+                              input bit toggle_test = 1'b0);
     align_fab();
     if (register) begin
       older_strict = active_strict;
@@ -718,6 +726,10 @@ module kepel_chk_tb;
       aborts_since_fabric = 0;
     end
     if (register) ref_rst_n = 1'b0;
+    if (toggle_test) begin
+      #(TEST_MODE_GAP_NS * 1ns);
+      test_mode = !test_mode;
+    end
     #(length_ns * 1ns);
     if (core) core_rst_n = 1'b1;
     if (fabric) fab_rst_n = 1'b1;
@@ -1030,6 +1042,9 @@ module kepel_chk_tb;
 
   task automatic start_up();
     bit [31:0] value;
+    // The design's own assertions wait until the resets have acted,
+    // because a random start state means nothing before them.
+    $assertoff;
     ref_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     core_rst_n = 1'b0;
@@ -1046,6 +1061,7 @@ module kepel_chk_tb;
     out_ready_percent = 100;
     dsc_ready_percent = 100;
     #200ns;
+    $asserton;
     align_fab();
     ref_rst_n = 1'b1;
     fab_rst_n = 1'b1;
@@ -1236,6 +1252,30 @@ module kepel_chk_tb;
     wait_fab(HOLD_CYCLES);
     out_hold_low = 1'b0;
     wait_drain(DRAIN_LIMIT_NS, "backpressure, case F4");
+
+    // With out_ready low, an object without hits, a segment of sixteen
+    // 1 KiB chunks and a shorter object of 1 KiB chunks. At 15 chunks the
+    // shorter object's last cut takes the cut FIFO's last free entry, so
+    // its end entry must wait for room. The chunk counts around it are
+    // run too, as the FIFO's fill point moves with the emission's reads.
+    for (int count = FULL_CHUNKS_LOW; count <= FULL_CHUNKS_HIGH; count++) begin
+      int at [$];
+      bit strict_hit [$];
+      out_hold_low = 1'b1;
+      send(planned_object(FILLER_LENGTH, none, no_hits));
+      plan_hits(at, strict_hit, CHUNK_MIN - 1, CHUNK_MAX - 1, CHUNK_MIN, 1);
+      send(planned_object(CHUNK_MAX, at, strict_hit));
+      at.delete();
+      strict_hit.delete();
+      plan_hits(at, strict_hit, CHUNK_MIN - 1, (count - 1) * CHUNK_MIN - 1, CHUNK_MIN, 1);
+      item = planned_object((count - 1) * CHUNK_MIN + FULL_TAIL, at, strict_hit);
+      if (item.cuts[0].size() != count) fail($sformatf("full cut FIFO: object has %0d chunks, expected %0d", item.cuts[0].size(), count));
+      send(item);
+      wait_sent();
+      wait_fab(HOLD_CYCLES);
+      out_hold_low = 1'b0;
+      wait_drain(DRAIN_LIMIT_NS, $sformatf("backpressure, full cut FIFO, %0d chunks", count));
+    end
   endtask
 
   // An object whose first chunk ends at a strict hit with the given length
@@ -1446,6 +1486,10 @@ module kepel_chk_tb;
     reg_expect(REG_LOOSE_MASK, 32'hFFF00000, "pending mask");
     reg_expect(REG_ACTIVE_STRICT, DEFAULT_STRICT, "pending mask");
     reg_expect(REG_ACTIVE_LOOSE, DEFAULT_LOOSE, "pending mask");
+    reg_write_word(REG_APPLY, 32'hFFFFFFFE);
+    reg_expect(REG_APPLY, 32'd0, "APPLY written with bit 0 clear");
+    reg_expect(REG_ACTIVE_STRICT, DEFAULT_STRICT, "APPLY written with bit 0 clear");
+    reg_expect(REG_ACTIVE_LOOSE, DEFAULT_LOOSE, "APPLY written with bit 0 clear");
     send(new_object(20000));
     wait_drain(DRAIN_LIMIT_NS, "registers, pending masks");
 
@@ -1502,6 +1546,27 @@ module kepel_chk_tb;
 
     pll_change(PLL_CTRL_RESET, "DIV 141");
     drain_timed(CHUNK_MAX, 1'b0, "registers, DIV 141");
+
+    // Test mode: the register port and the PLL sequence run, and the
+    // applied divider holds, so a new DIV keeps the core in reset
+    pulse_resets(1'b1, 1'b1, 1'b1, 100, 1'b1);
+    reg_expect(REG_ID, ID_VALUE, "first access in test mode");
+    reg_expect(REG_PLL_CTRL, PLL_CTRL_RESET, "test mode");
+    wait_core_ready("test mode");
+    reg_write_word(REG_PLL_CTRL, 32'd120);
+    #(TEST_HOLD_NS * 1ns);
+    reg_read(REG_STATUS, status);
+    if (!status[4]) fail($sformatf("test mode: STATUS 0x%08h, core running although DIV 120 cannot be applied", status));
+    if (!status[0]) fail($sformatf("test mode: STATUS 0x%08h, PLL not locked although bypassed", status));
+    reg_write_word(REG_PLL_CTRL, PLL_CTRL_RESET);
+    wait_core_ready("test mode, DIV 141 written back");
+
+    // Back to functional operation at the PLL's rate
+    pulse_resets(1'b1, 1'b1, 1'b1, 100, 1'b1);
+    if (test_mode !== 1'b0) fail("test_mode still high");
+    wait_core_ready("after test mode");
+    sync_masks("after test mode");
+    drain_timed(CHUNK_MAX, 1'b0, "registers, after test mode");
   endtask
 
   // One segment's object, timed from its send to its last descriptor
