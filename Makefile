@@ -14,15 +14,17 @@ export PLATFORM_DIR
 # Helper that the constraints source for port budgets
 SDC_HELPERS  := /opt/signoff
 
-.PHONY: all engine top equiv FORCE
+.PHONY: all engine top equiv equiv-final FORCE
 all: engine top
 equiv: equiv-chk_engine equiv-kepel_chk
+equiv-final: equiv-final-chk_engine equiv-final-kepel_chk
 
-engine: $(BUILD)/chk_engine/placed.png $(BUILD)/chk_engine/abstract/chk_engine.lef \
+engine: $(BUILD)/chk_engine/placed.png $(BUILD)/chk_engine/final.gds \
+        $(BUILD)/chk_engine/abstract/chk_engine.lef \
         $(BUILD)/chk_engine/abstract/chk_engine_SS.lib \
         $(BUILD)/chk_engine/abstract/chk_engine_TT.lib \
         $(BUILD)/chk_engine/abstract/chk_engine_FF.lib
-top: $(BUILD)/kepel_chk/placed.png
+top: $(BUILD)/kepel_chk/placed.png $(BUILD)/kepel_chk/final.gds
 
 # ----------------------------------------------------------------------
 # Content hashes
@@ -42,7 +44,7 @@ endef
 # ----------------------------------------------------------------------
 
 # $(1) level, $(2) sources, $(3) black boxes, $(4) parameters of the top,
-# $(5) extra stage inputs (views of lower levels)
+# $(5) extra stage inputs (views of lower levels), $(6) layouts of lower levels
 define level_rules
 
 $(1)_DIR      := $(BUILD)/$(1)
@@ -52,6 +54,7 @@ $(1)_ENV       = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) \
 $(1)_FLOW     := flow/common.tcl flow/$(1).tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) place-$(1) image-$(1) equiv-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) checks-$(1) equiv-final-$(1)
 synth-$(1):     $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
 pins-$(1):      $$($(1)_DIR)/2_pins.odb
@@ -59,6 +62,10 @@ pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
 scan-$(1):      $$($(1)_DIR)/4_scan.odb
 place-$(1):     $$($(1)_DIR)/5_place.odb
 image-$(1):     $$($(1)_DIR)/placed.png
+cts-$(1):       $$($(1)_DIR)/6_cts.odb
+route-$(1):     $$($(1)_DIR)/8_route.odb
+final-$(1):     $$($(1)_DIR)/final.def
+gds-$(1):       $$($(1)_DIR)/final.gds
 
 # Synthesis
 $$($(1)_DIR)/synth.inputs: $(2) $$($(1)_SDC) $(SYNTH_SCRIPT) FORCE
@@ -79,6 +86,13 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
 equiv-$(1): $$($(1)_DIR)/synth.v
 	@echo "equivalence of $(1)"
 	@$$(EQUIVALENCE) $$($(1)_DIR) $(1) "$$($(1)_CLOCKS)" "$(3)" \
+	    "$$(SLOW_CELL_LIBS) $$($(1)_EQUIV_LIBS)" $(2)
+
+# Equivalence of the routed netlist with the RTL, scan held off
+equiv-final-$(1): $$($(1)_DIR)/final.def
+	@echo "equivalence of the routed $(1)"
+	@EQUIV_NETLIST=$$($(1)_DIR)/final.v EQUIV_SCAN_OUTPUTS=scan_out \
+	$$(EQUIVALENCE) $$($(1)_DIR) $(1) "$$($(1)_CLOCKS)" "$(3)" \
 	    "$$(SLOW_CELL_LIBS) $$($(1)_EQUIV_LIBS)" $(2)
 
 # Floorplan, macros and taps
@@ -127,6 +141,51 @@ $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.inputs
 	@$$($(1)_ENV) $$(LAYOUT) flow/place.tcl > $$(@D)/5_place.log 2>&1 || { tail -20 $$(@D)/5_place.log; exit 1; }
 	@cat $$(@D)/reports/5_place.rpt
 
+# Clock tree, hold and setup repair
+$$($(1)_DIR)/6_cts.inputs: $$($(1)_DIR)/5_place.odb $$($(1)_SDC) flow/cts.tcl FORCE
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+
+$$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.inputs
+	@echo "cts of $(1)"
+	@$$($(1)_ENV) $$(LAYOUT) flow/cts.tcl > $$(@D)/6_cts.log 2>&1 || { tail -20 $$(@D)/6_cts.log; exit 1; }
+	@cat $$(@D)/reports/6_cts.rpt
+
+# Global and detailed routing, repair on extracted wires, fill
+$$($(1)_DIR)/8_route.inputs: $$($(1)_DIR)/6_cts.odb $$($(1)_SDC) flow/route.tcl FORCE
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+
+$$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/8_route.inputs
+	@echo "route of $(1)"
+	@$$($(1)_ENV) $$(LAYOUT) flow/route.tcl > $$(@D)/8_route.log 2>&1 || { tail -20 $$(@D)/8_route.log; exit 1; }
+	@cat $$(@D)/reports/8_route.rpt
+
+# Extraction, reports and hand-off netlist, DEF and SPEF
+$$($(1)_DIR)/final.inputs: $$($(1)_DIR)/8_route.odb $$($(1)_SDC) flow/final.tcl FORCE
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/final.inputs
+	@echo "final of $(1)"
+	@$$($(1)_ENV) $$(LAYOUT) flow/final.tcl > $$(@D)/9_final.log 2>&1 || { tail -20 $$(@D)/9_final.log; exit 1; }
+	@cat $$(@D)/reports/9_final.rpt
+
+# Integration checks of the routed level in each mode
+checks-$(1): $$($(1)_DIR)/reports/10_checks_func.rpt $$($(1)_DIR)/reports/10_checks_shift.rpt
+
+$$($(1)_DIR)/reports/10_checks_%.rpt: $$($(1)_DIR)/final.def flow/checks.tcl $$($(1)_SDC)
+	@echo "checks of $(1), mode $$*"
+	@SIGNOFF_MODE=$$* $$($(1)_ENV) $$(LAYOUT) flow/checks.tcl > $$($(1)_DIR)/10_checks_$$*.log 2>&1 \
+	    || { tail -20 $$($(1)_DIR)/10_checks_$$*.log; exit 1; }
+	@cat $$@
+
+# GDS: the routed DEF with the cells' own layouts
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def flow/gds.py $(6)
+	@echo "gds of $(1)"
+	@$$(KLAYOUT_PYTHON) flow/gds.py --def $$< --lyt $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $$(foreach lef,$$(TECH_LEF) $$(CELL_LEFS) $$($(1)_MACRO_LEFS),--lef $$(lef)) \
+	    $$(foreach gds,$$(CELL_GDS) $(6),--gds $$(gds)) \
+	    --empty fakeram --empty fakeregfile --empty chk_pll \
+	    --out $$@ > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+
 # Picture, from the DEF that the placement stage writes beside its database
 $$($(1)_DIR)/placed.png: $$($(1)_DIR)/5_place.odb flow/image.tcl
 	@echo "picture of $(1)"
@@ -157,6 +216,15 @@ chk_engine_EQUIV_LIBS      := $(chk_engine_SLOW_MACRO_LIBS)
 chk_engine_CLOCKS          := clk
 kepel_chk_CLOCKS           := ref_clk fab_clk
 
+# Physical views for the GDS
+TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= python3
+chk_engine_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+kepel_chk_MACRO_LEFS  := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         views/chk_pll.lef $(BUILD)/chk_engine/abstract/chk_engine.lef
+
 kepel_chk_SLOW_MACRO_LIBS  := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_256x256.lib \
                               $(wildcard views/chk_pll_ss*.lib)
 
@@ -174,24 +242,24 @@ ENGINE_VIEWS := $(BUILD)/chk_engine/abstract/chk_engine.lef \
                 $(BUILD)/chk_engine/abstract/chk_engine_TT.lib \
                 $(BUILD)/chk_engine/abstract/chk_engine_FF.lib
 
-$(eval $(call level_rules,kepel_chk,$(TOP_RTL),chk_engine chk_pll,,$(ENGINE_VIEWS)))
+$(eval $(call level_rules,kepel_chk,$(TOP_RTL),chk_engine chk_pll,,$(ENGINE_VIEWS),$(BUILD)/chk_engine/final.gds))
 
 # ----------------------------------------------------------------------
 # Engine abstract
 # ----------------------------------------------------------------------
 
-# LEF from the placed engine, and one Liberty view per corner, each in
+# LEF from the routed engine, and one Liberty view per corner, each in
 # a session of its own.
 .PHONY: abstract-chk_engine
 abstract-chk_engine: $(ENGINE_VIEWS)
 
-$(BUILD)/chk_engine/abstract/chk_engine.lef: $(BUILD)/chk_engine/5_place.odb flow/abstract.tcl
+$(BUILD)/chk_engine/abstract/chk_engine.lef: $(BUILD)/chk_engine/final.def flow/abstract.tcl
 	@echo "abstract LEF of chk_engine"
 	@LEVEL=chk_engine BUILD_DIR=$(BUILD)/chk_engine SDC_FILE=$(chk_engine_SDC) CORNER=LEF \
 	$(LAYOUT) flow/abstract.tcl > $(BUILD)/chk_engine/abstract_lef.log 2>&1 \
 	|| { tail -20 $(BUILD)/chk_engine/abstract_lef.log; exit 1; }
 
-$(BUILD)/chk_engine/abstract/chk_engine_%.lib: $(BUILD)/chk_engine/5_place.odb flow/abstract.tcl
+$(BUILD)/chk_engine/abstract/chk_engine_%.lib: $(BUILD)/chk_engine/final.def flow/abstract.tcl
 	@echo "timing view $* of chk_engine"
 	@LEVEL=chk_engine BUILD_DIR=$(BUILD)/chk_engine SDC_FILE=$(chk_engine_SDC) CORNER=$* \
 	$(LAYOUT) flow/abstract.tcl > $(BUILD)/chk_engine/abstract_$*.log 2>&1 \

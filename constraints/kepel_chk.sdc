@@ -113,12 +113,13 @@ set_output_delay {*}$ref -min 0    $reg_outputs
 # Test interface, north edge
 # Chains 0 to 31 are the engines' and 32 to 45 the top's core flops,
 # 46 to 48 hold the fabric flops and 49 the reference flops. Shift
-# gives the tester 3 ns of the 10 ns cycle each way; in functional
-# operation only the scan outputs switch, with a 100 ps budget.
+# gives the tester 3 ns of the 10 ns cycle each way. In functional
+# operation the scan outputs still switch, but nothing outside samples
+# them, so they are timed to the clock edge with no outside budget.
 if {$sdc_mode eq "shift"} {
     set scan_budget 3000
 } else {
-    set scan_budget 100
+    set scan_budget 0
 }
 foreach {clock first last} {core_clk 0 45 fab_clk 46 48 ref_clk 49 49} {
     set chain_inputs  {}

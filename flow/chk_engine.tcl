@@ -42,6 +42,7 @@ set scan_chains      8
 set scan_in_base     0
 set scan_plan        {* 0 7}     ;# clock source, first and last chain
 set sync_first_stage {}
+set scan_exclude     {}
 
 # ----------------------------------------------------------------------
 # Placement
@@ -54,6 +55,33 @@ set slvt_share       0.24     ;# within the specification's 25%
 # Cells that repair leaves alone: flops without a scan twin, the smallest
 # sizes that crowd routing, and scan flops, which only the scan stage adds
 set repair_dont_use  {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ----------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------
+
+set clock_root             BUFx24_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_layer            M5
+set clock_cluster_size     16
+set clock_cluster_diameter 30     ;# um
+set clock_max_skew         20     ;# ps, so that the tree spends no skew on paths
+set sram_clock_pins        {fakeram_256x128 clk}     ;# SRAM, clock pins
+set sram_clock_driver      BUFx12f_ASAP7_75t_L
+set hold_margin            10     ;# ps, for the gap between flow and sign-off extraction
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set min_clock_layer   M4
+set route_adjustment  0.25
+set fill_cells        {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # ----------------------------------------------------------------------
 # Core shape

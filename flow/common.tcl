@@ -56,6 +56,18 @@ proc read_timing {corner} {
     }
 }
 
+# Slow and fast corners in one session, for the tree, hold repair and
+# routing; the views of a partition are still written one corner a session
+proc read_corners {} {
+    global macro_libs
+    define_corners slow fast
+    foreach {scene corner} {slow SS fast FF} {
+        foreach lib [concat [cell_libraries $corner] [dict get $macro_libs $corner]] {
+            read_liberty -corner $scene $lib
+        }
+    }
+}
+
 # Wire values and derates at the slow corner
 proc set_wires {} {
     global platform_dir
@@ -165,6 +177,17 @@ proc report_stage {stage} {
             }
             puts $out [format "%-24s %12.1f ps  tns %10.1f ps  failing %d" \
                 "wns_[string map {{ } _} $name]" $wns $tns [llength $paths]]
+            if {$name ne "asynchronous" && [info exists ::clock_tree_built]} {
+                if {[catch {find_timing_paths -path_delay min -path_group $name \
+                        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0} paths]} {
+                    set paths {}
+                }
+                set whs 0.0
+                foreach path $paths {
+                    set whs [expr {min($whs, [get_property $path slack])}]
+                }
+                puts $out [format "%-24s %12.1f ps  failing %d" "whs_$name" $whs [llength $paths]]
+            }
         }
     }
     close $out

@@ -60,6 +60,7 @@ set scan_chains      18
 set scan_in_base     32
 set scan_plan        {fab_clk 46 48 ref_clk 49 49 * 32 45}   ;# clock source, chains
 set sync_first_stage {*.meta *.meta\[*\]}
+set scan_exclude     {u_clkrst.div_applied*}   ;# the applied PLL divider holds through shift
 
 # ----------------------------------------------------------------------
 # Placement
@@ -73,6 +74,33 @@ set slvt_share       0.24     ;# within the specification's 25%
 # sizes that crowd routing, and scan flops, which only the scan stage adds
 set repair_dont_use  {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
+
+# ----------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------
+
+set clock_root             BUFx24_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_layer            M5
+set clock_cluster_size     16
+set clock_cluster_diameter 30     ;# um
+set clock_max_skew         20     ;# ps, so that the tree spends no skew on paths
+set sram_clock_pins        {fakeregfile_64x64 {wclk rclk} fakeram7_256x256 clk}     ;# SRAM, clock pins
+set sram_clock_driver      BUFx12f_ASAP7_75t_L
+set hold_margin            10     ;# ps, for the gap between flow and sign-off extraction
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set min_clock_layer   M4
+set route_adjustment  0.25
+set fill_cells        {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # ----------------------------------------------------------------------
 # Core shape

@@ -6,7 +6,8 @@
 # row per slot, word w of a slot in column w. Columns 0 and 1, and 2 and
 # 3, stand back to back (R0 beside MY), so that the read pins of words 1
 # and 2 open onto a central channel and those of words 0 and 3 onto the
-# side strips, where the gear tables sit.
+# side strips, where the gear tables sit. Neighbours keep a small gap,
+# because abutted obstructions break the M4 spacing rule.
 
 set block [ord::get_db_block]
 set rams {}
@@ -22,13 +23,15 @@ if {[llength $rams] != 8} {
 
 set ram_width  16.72
 set ram_height 84.0
+set pair_gap   0.54
+set row_gap    0.96
 set core [$block getCoreArea]
 set core_left   [expr {[$core xMin] / 1000.0}]
 set core_right  [expr {[$core xMax] / 1000.0}]
 set core_top    [expr {[$core yMax] / 1000.0}]
 
 # Channel widths
-set free_width [expr {$core_right - $core_left - 4 * $ram_width}]
+set free_width [expr {$core_right - $core_left - 4 * $ram_width - 2 * $pair_gap}]
 set channel    [expr {$free_width / 2.0}]
 set strip      [expr {$free_width / 4.0}]
 puts [format "side strips %.2f um, central channel %.2f um" $strip $channel]
@@ -46,11 +49,14 @@ set index 0
 foreach ram $rams {
     set slot [expr {$index / 4}]
     set word [expr {$index % 4}]
-    set x [expr {$core_left + $strip + $word * $ram_width}]
-    if {$word >= 2} {
-        set x [expr {$x + $channel}]
+    set x [expr {$core_left + $strip + $word * $ram_width + ($word / 2) * $channel}]
+    if {$word % 2} {
+        set x [expr {$x + $pair_gap}]
     }
-    set y [expr {$core_top - ($slot + 1) * $ram_height}]
+    if {$word >= 2} {
+        set x [expr {$x + $pair_gap}]
+    }
+    set y [expr {$core_top - ($slot + 1) * $ram_height - $slot * $row_gap}]
     set orientation [expr {$word % 2 == 0 ? "R0" : "MY"}]
     set x [snap $x 0.054 [expr {$word % 2 ? "up" : "down"}]]
     set y [snap $y 0.048 down]

@@ -80,7 +80,8 @@ proc um {value} {
 set halo_left   [expr {$pll_x - $pll_halo}]
 set halo_right  [expr {$pll_x + $pll_width + $pll_halo}]
 set halo_bottom [expr {$pll_y - $pll_halo}]
-set halo_top    [expr {$pll_y + $pll_height}]
+# The halo reaches the die edge, over the core margin north of the PLL
+set halo_top    [expr {[[$block getDieArea] yMax] / 1000.0}]
 odb::dbBlockage_create $block [um $halo_left] [um $halo_bottom] [um $halo_right] [um $halo_top]
 
 # The instance halo keeps rows, and so tap cells, out of it

@@ -20,6 +20,9 @@ run_hook place_setup
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
+# A buffer at every port that switches, which later repairs keep
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------------
 # Timing-driven placement and repair
 # ----------------------------------------------------------------------

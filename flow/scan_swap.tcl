@@ -22,11 +22,23 @@ if {$scan_en eq "NULL"} {
 # Each rising- or falling-edge flop becomes the scan flop of the same
 # drive. The twin has only QN, as the flop had, so no logic changes.
 # Flops with an asynchronous set or clear (reset synchronizers) have no
-# twin and stay off the chains.
-set swapped 0
-set kept    0
+# twin and stay off the chains, as do the flops that the settings keep
+# out of them.
+set swapped  0
+set kept     0
+set excluded 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    set excluded_here 0
+    foreach pattern $scan_exclude {
+        if {[string match $pattern [$inst getName]]} {
+            set excluded_here 1
+        }
+    }
+    if {$excluded_here} {
+        incr excluded
+        continue
+    }
     if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $name -> edge drive flavour]} {
         if {[string match DFF* $name]} {
             incr kept
@@ -49,10 +61,11 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-puts "scan flops $swapped, flops without a twin $kept"
+puts "scan flops $swapped, flops without a twin $kept, kept out $excluded"
 set out [open $report_dir/4_scan_swap.rpt w]
 puts $out [format "%-24s %8d" scan_flops $swapped]
 puts $out [format "%-24s %8d" flops_without_twin $kept]
+puts $out [format "%-24s %8d" flops_kept_out $excluded]
 close $out
 
 run_hook scan

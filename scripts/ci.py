@@ -87,6 +87,47 @@ def flow_log_faults(level):
     return faults
 
 
+def route_faults(level):
+    """Faults of the routed level: each kind with its count, and the slack"""
+    faults = {}
+    for mode in ("func", "shift"):
+        path = os.path.join("build", level, "reports", f"10_checks_{mode}.rpt")
+        with open(path) as handle:
+            figures = dict(line.split()[:2] for line in handle if line.strip())
+        for name in ("unconstrained_endpoints", "illegal_macros", "unconnected_supplies", "unrouted_nets"):
+            if name not in figures:
+                raise ValueError(f"{path}: no line {name}")
+            if int(figures[name]):
+                faults[f"{name} ({mode})"] = int(figures[name])
+
+        # Names that matched nothing are told while the constraints are read
+        log_path = os.path.join("build", level, f"10_checks_{mode}.log")
+        with open(log_path) as handle:
+            log = handle.read()
+        begin = log.find(f"constraints of mode {mode}")
+        end = log.find("constraints read", begin)
+        if begin < 0 or end < 0:
+            raise ValueError(f"{log_path}: constraint markers missing")
+        unmatched = re.findall(r"^.*(?:STA-036[3-6]|STA-0471|not found).*$", log[begin:end], re.M)
+        if unmatched:
+            faults[f"unmatched_constraints ({mode})"] = len(unmatched)
+
+    drc_path = os.path.join("build", level, "reports", "8_route_drc.rpt")
+    with open(drc_path) as handle:
+        drc = sum(1 for line in handle if line.startswith("violation type"))
+
+    slack = {}
+    final_path = os.path.join("build", level, "reports", "9_final.rpt")
+    with open(final_path) as handle:
+        for line in handle:
+            match = re.match(r"^((?:wns|whs)_\w+)\s+(-?[\d.]+) ps", line)
+            if match:
+                slack[match.group(1)] = float(match.group(2))
+    if not slack:
+        raise ValueError(f"{final_path}: no slack lines")
+    return faults, drc, slack
+
+
 # ======================================================================
 # Main
 # ======================================================================
@@ -127,9 +168,39 @@ def main():
     if code != 0:
         print("\n".join(tail))
 
-    # Synthesized netlists against the RTL
+    # Synthesized and routed netlists against the RTL
     code, seconds, tail = run("equiv", "make equiv")
     record("equiv", code == 0, f"exit {code} ({seconds:.0f} s)")
+    code, seconds, tail = run("equiv-final", "make equiv-final")
+    record("equiv-final", code == 0, f"exit {code} ({seconds:.0f} s)")
+
+    # Routed levels: constraints, macros, supplies, wiring, router DRC, slack
+    for level in LEVELS:
+        code, seconds, tail = run(f"checks-{level}", f"make checks-{level}")
+        if code != 0:
+            record(f"route-{level}", False, f"checks exit {code}: " + " | ".join(tail[-3:]))
+            continue
+        try:
+            faults, drc, slack = route_faults(level)
+        except (OSError, ValueError) as error:
+            record(f"route-{level}", False, str(error))
+            continue
+        problems = []
+        for name, count in faults.items():
+            problems.append(f"{name}: {count}")
+        drc_key = f"route_drc_{level}"
+        if drc and drc_key not in keys:
+            problems.append(f"router DRC {drc} not in pending ({drc_key})")
+        elif not drc and drc_key in keys:
+            problems.append(f"pending row {drc_key} lists no failure any more")
+        negative = {name: value for name, value in slack.items() if value < 0}
+        slack_key = f"route_slack_{level}"
+        if negative and slack_key not in keys:
+            problems.append(f"negative slack not in pending ({slack_key}): {negative}")
+        elif not negative and slack_key in keys:
+            problems.append(f"pending row {slack_key} lists no failure any more")
+        record(f"route-{level}", not problems,
+               "; ".join(problems) if problems else f"router DRC {drc}, slack {slack}")
 
     for level in LEVELS:
         placed = os.path.join("build", level, "placed.def")

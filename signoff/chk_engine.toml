@@ -85,6 +85,8 @@ model = ["views/fakeram7_256x256.sv"]
 
 [[macro]]
 name  = "chk_pll"
+lef   = "views/chk_pll.lef"
+lib   = { slow = "views/chk_pll_ss.lib", typical = "views/chk_pll_tt.lib", fast = "views/chk_pll_ff.lib" }
 model = ["views/chk_pll_model.sv"]
 
 # ----------------------------------------------------------------------

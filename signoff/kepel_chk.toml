@@ -65,7 +65,8 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Scan chains, 3 ns of the tester's 10 ns cycle; in functional operation
-# the inputs are held and only the outputs switch.
+# the inputs are held and the outputs, which nothing samples, are timed
+# to the clock edge.
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["shift"]
@@ -79,7 +80,7 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 0.0]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -171,6 +172,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "chk_commit"
+text   = ["default: begin"]
+reason = "the walker's state is reset to IDLE and only ever loaded with one of its six named states, so no input leads to the two unused codes"
 
 # ----------------------------------------------------------------------
 # Generated files
