@@ -19,6 +19,9 @@ LAYOUT          = $(PINNED) laypnr -exit
 LAYOUT_VERSION := laypnr -version
 FLOW_HOOKS     := tools/hooks
 
+# Flat timing across both levels, in a session a corner
+TIMER           = $(PINNED) laypnr -exit
+
 # Equivalence of the synthesized netlist with the RTL
 EQUIVALENCE     = tools/equiv.sh
 
@@ -33,3 +36,12 @@ export FLOW_THREADS := $(THREADS)
 
 # Four-state simulation
 SIM_FOUR_STATE  = $(PINNED) poppy sim --threads 4
+
+# Scan shift simulation of a netlist, four-state from X
+# The kit's timing checks and path delays are left out.
+SCAN_SIM        = $(PINNED) poppy sim --threads 3 -nospecify
+SCAN_SIM_DEFINE = +define+
+SCAN_SIM_INCDIR = +incdir+
+
+# Four-state reset simulation, no random start state
+RESET_SIM       = $(PINNED) poppy sim --threads 1
