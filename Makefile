@@ -39,6 +39,9 @@ define write_if_changed
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# Hook scripts that a stage sources, by name
+stage_hooks = $(wildcard $(addprefix $(FLOW_HOOKS)/,$(addsuffix .tcl,$(1))))
+
 # ----------------------------------------------------------------------
 # One level
 # ----------------------------------------------------------------------
@@ -51,7 +54,7 @@ $(1)_DIR      := $(BUILD)/$(1)
 $(1)_SDC      ?= constraints/$(1).sdc
 $(1)_ENV       = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) \
                  NETLIST=$$($(1)_DIR)/synth.v
-$(1)_FLOW     := flow/common.tcl flow/$(1).tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+$(1)_FLOW     := flow/common.tcl flow/$(1).tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) place-$(1) image-$(1) equiv-$(1)
 .PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) checks-$(1) equiv-final-$(1)
@@ -97,7 +100,7 @@ equiv-final-$(1): $$($(1)_DIR)/final.def
 
 # Floorplan, macros and taps
 $$($(1)_DIR)/1_floorplan.inputs: $$($(1)_DIR)/synth.v flow/floorplan.tcl flow/macros_$(1).tcl $(5) FORCE
-	$$(call write_if_changed,$$($(1)_DIR)/synth.v $$($(1)_SDC) flow/floorplan.tcl flow/macros_$(1).tcl $$($(1)_FLOW) $(5))
+	$$(call write_if_changed,$$($(1)_DIR)/synth.v $$($(1)_SDC) flow/floorplan.tcl flow/macros_$(1).tcl $$($(1)_FLOW) $$(call stage_hooks,floorplan) $(5))
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/1_floorplan.inputs
 	@echo "floorplan of $(1)"
@@ -109,7 +112,7 @@ $$($(1)_DIR)/pins.tcl: $$($(1)_DIR)/1_floorplan.odb flow/pins.py
 	python3 flow/pins.py $(1) $$($(1)_DIR)/1_floorplan.def $$@
 
 $$($(1)_DIR)/2_pins.inputs: $$($(1)_DIR)/1_floorplan.odb $$($(1)_DIR)/pins.tcl flow/pins.tcl FORCE
-	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,pins))
 
 $$($(1)_DIR)/2_pins.odb: $$($(1)_DIR)/2_pins.inputs
 	@echo "pins of $(1)"
@@ -117,7 +120,7 @@ $$($(1)_DIR)/2_pins.odb: $$($(1)_DIR)/2_pins.inputs
 
 # Power grid
 $$($(1)_DIR)/3_pdn.inputs: $$($(1)_DIR)/2_pins.odb flow/pdn.tcl flow/pdn_$(1).tcl FORCE
-	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,pdn))
 
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.inputs
 	@echo "pdn of $(1)"
@@ -125,7 +128,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.inputs
 
 # Scan flops
 $$($(1)_DIR)/4_scan.inputs: $$($(1)_DIR)/3_pdn.odb flow/scan_swap.tcl FORCE
-	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,scan))
 
 $$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/4_scan.inputs
 	@echo "scan_swap of $(1)"
@@ -134,7 +137,7 @@ $$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/4_scan.inputs
 
 # Placement, chains and repair
 $$($(1)_DIR)/5_place.inputs: $$($(1)_DIR)/4_scan.odb $$($(1)_SDC) flow/place.tcl flow/scan_stitch.tcl FORCE
-	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,place_setup repair_timing place_reports))
 
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.inputs
 	@echo "place of $(1)"
@@ -143,7 +146,7 @@ $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.inputs
 
 # Clock tree, hold and setup repair
 $$($(1)_DIR)/6_cts.inputs: $$($(1)_DIR)/5_place.odb $$($(1)_SDC) flow/cts.tcl FORCE
-	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,cts_setup cts_repair))
 
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.inputs
 	@echo "cts of $(1)"
@@ -152,7 +155,7 @@ $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.inputs
 
 # Global and detailed routing, repair on extracted wires, fill
 $$($(1)_DIR)/8_route.inputs: $$($(1)_DIR)/6_cts.odb $$($(1)_SDC) flow/route.tcl FORCE
-	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,groute_repair routed_repair))
 
 $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/8_route.inputs
 	@echo "route of $(1)"
@@ -245,25 +248,35 @@ ENGINE_VIEWS := $(BUILD)/chk_engine/abstract/chk_engine.lef \
 $(eval $(call level_rules,kepel_chk,$(TOP_RTL),chk_engine chk_pll,,$(ENGINE_VIEWS),$(BUILD)/chk_engine/final.gds))
 
 # ----------------------------------------------------------------------
-# Engine abstract
+# Abstracts
 # ----------------------------------------------------------------------
 
-# LEF from the routed engine, and one Liberty view per corner, each in
-# a session of its own.
-.PHONY: abstract-chk_engine
-abstract-chk_engine: $(ENGINE_VIEWS)
+# LEF from the routed level, and one Liberty view per corner, each in a
+# session of its own. The engine's views feed the top; the top's are
+# hand-off views (make views).
+define abstract_rules
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 
-$(BUILD)/chk_engine/abstract/chk_engine.lef: $(BUILD)/chk_engine/final.def flow/abstract.tcl
-	@echo "abstract LEF of chk_engine"
-	@LEVEL=chk_engine BUILD_DIR=$(BUILD)/chk_engine SDC_FILE=$(chk_engine_SDC) CORNER=LEF \
-	$(LAYOUT) flow/abstract.tcl > $(BUILD)/chk_engine/abstract_lef.log 2>&1 \
-	|| { tail -20 $(BUILD)/chk_engine/abstract_lef.log; exit 1; }
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/final.def flow/abstract.tcl
+	@echo "abstract LEF of $(1)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) CORNER=LEF \
+	$$(LAYOUT) flow/abstract.tcl > $(BUILD)/$(1)/abstract_lef.log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/abstract_lef.log; exit 1; }
 
-$(BUILD)/chk_engine/abstract/chk_engine_%.lib: $(BUILD)/chk_engine/final.def flow/abstract.tcl
-	@echo "timing view $* of chk_engine"
-	@LEVEL=chk_engine BUILD_DIR=$(BUILD)/chk_engine SDC_FILE=$(chk_engine_SDC) CORNER=$* \
-	$(LAYOUT) flow/abstract.tcl > $(BUILD)/chk_engine/abstract_$*.log 2>&1 \
-	|| { tail -20 $(BUILD)/chk_engine/abstract_$*.log; exit 1; }
+$(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/final.def flow/abstract.tcl
+	@echo "timing view $$* of $(1)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC) CORNER=$$* \
+	$$(LAYOUT) flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$*.log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/abstract_$$*.log; exit 1; }
+endef
+
+$(eval $(call abstract_rules,chk_engine))
+$(eval $(call abstract_rules,kepel_chk))
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC
+.PHONY: views
+views: engine top abstract-kepel_chk
 
 # ----------------------------------------------------------------------
 # Tool versions

@@ -62,7 +62,11 @@ if {$sdc_mode eq "func"} {
 # ======================================================================
 
 # Board drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with SDC_WITHOUT_DRIVERS set, because a
+# driving cell on a clock port would be counted into every arc.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation

@@ -1,11 +1,15 @@
 # ----------------------------------------------------------------------
-# image.tcl   Picture of the placed layout
+# image.tcl   Picture of a placed or routed layout
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
 
 read_physical
-read_def $build_dir/placed.def
+set image_def $build_dir/placed.def
+if {[info exists ::env(IMAGE_DEF)]} {
+    set image_def $::env(IMAGE_DEF)
+}
+read_def $image_def
 
 # Supply nets and routing layers hidden, so that cells and macros show
 # A smaller copy for the documents takes its width and file from make

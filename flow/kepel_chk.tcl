@@ -67,7 +67,7 @@ set scan_exclude     {u_clkrst.div_applied*}   ;# the applied PLL divider holds 
 # ----------------------------------------------------------------------
 
 set place_density    0.65
-set setup_margin     0.0
+set setup_margin     25.0     ;# ps; routing took up to 45 ps from placed paths
 set slvt_share       0.24     ;# within the specification's 25%
 
 # Cells that repair leaves alone: flops without a scan twin, the smallest

@@ -155,6 +155,10 @@ set south_pins [expr {64 * 17 + 137}]
 set edge_left  [expr {[$die xMin] / 1000.0 + 2.0}]
 set edge_span  [expr {[$die dx] / 1000.0 - 4.0}]
 set fifo_y     [snap [expr {$core_bottom + $fifo_row_y}] 2.16]
+
+# Back-to-back macros keep a small gap, because abutted obstructions
+# break the metal spacing rule
+set pair_gap   0.54
 for {set pair 0} {$pair < 9} {incr pair} {
     if {$pair < 8} {
         set middle_pin [expr {17 * (8 * $pair + 4)}]
@@ -163,10 +167,10 @@ for {set pair 0} {$pair < 9} {incr pair} {
     }
     set middle [expr {$edge_left + $edge_span * ($middle_pin + 0.5) / double($south_pins)}]
     set x [snap [expr {$middle - $fifo_width}] 0.432]
-    set x [expr {min(max($x, $core_left + 4.32), $core_right - 4.32 - 2 * $fifo_width)}]
+    set x [expr {min(max($x, $core_left + 4.32), $core_right - 4.32 - 2 * $fifo_width - $pair_gap)}]
     place_macro -macro_name [lindex $ingress $pair] -location [list $x $fifo_y] -orientation R0 -exact
     place_macro -macro_name [lindex $egress $pair] \
-        -location [list [expr {ceil(($x + $fifo_width) / 0.054) * 0.054}] $fifo_y] -orientation MY -exact
+        -location [list [expr {ceil(($x + $fifo_width + $pair_gap) / 0.054) * 0.054}] $fifo_y] -orientation MY -exact
 }
 
 # ----------------------------------------------------------------------
@@ -182,13 +186,13 @@ if {[llength $ring_rams] != 8} {
 }
 lassign [master_size fakeram7_256x256] ring_width ring_height
 set ring_y [snap [expr {$fifo_y + $fifo_height + $ring_row_gap}] 2.16]
-set gap [expr {($core_right - $core_left - 8 * $ring_width) / 5.0}]
+set gap [expr {($core_right - $core_left - 8 * $ring_width - 4 * $pair_gap) / 5.0}]
 for {set pair 0} {$pair < 4} {incr pair} {
-    set x [snap [expr {$core_left + $gap * ($pair + 1) + 2 * $ring_width * $pair}] 0.432]
+    set x [snap [expr {$core_left + $gap * ($pair + 1) + (2 * $ring_width + $pair_gap) * $pair}] 0.432]
     place_macro -macro_name [lindex $ring_rams [expr {2 * $pair}]] \
         -location [list $x $ring_y] -orientation R0 -exact
     place_macro -macro_name [lindex $ring_rams [expr {2 * $pair + 1}]] \
-        -location [list [expr {ceil(($x + $ring_width) / 0.054) * 0.054}] $ring_y] -orientation MY -exact
+        -location [list [expr {ceil(($x + $ring_width + $pair_gap) / 0.054) * 0.054}] $ring_y] -orientation MY -exact
 }
 if {$ring_y + $ring_height > $engine_y - 20.0} {
     puts "WARNING: ring row leaves under 20 um below the engines"
@@ -202,6 +206,9 @@ if {$ring_y + $ring_height > $engine_y - 20.0} {
 # synchronizers) stay together below the PLL halo. Left free, each
 # synchronizer follows its own domain's loads, and the delay limit from
 # the reference reset to the core path reset synchronizer spans the die.
+# The two fabric synchronizers are the exception: their loads and the
+# fabric reset port lie along the south edge, and from the PLL their
+# outputs missed the port budgets of in_ready and dsc_valid by 62 ps.
 set root_left   [expr {$centre - $centre_column / 2.0}]
 set root_right  [expr {$centre + $centre_column / 2.0}]
 set root_top    [expr {$halo_bottom - 2.16}]
@@ -212,7 +219,9 @@ $root setRegionType INCLUSIVE
 set root_group [odb::dbGroup_create $root clock_root]
 set root_count 0
 foreach inst [$block getInsts] {
-    if {[string match u_clkrst.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    set name [$inst getName]
+    if {[string match u_clkrst.* $name] && ![string match u_clkrst.u_fab* $name]
+        && ![[$inst getMaster] isBlock]} {
         $root_group addInst $inst
         incr root_count
     }

@@ -23,9 +23,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch stand 34 nm apart, under the deck's 45
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Engines, joined from M7 onto their M6 pins
+# Engines, joined from M7 onto their M6 pins. The halo keeps the core
+# straps of M1 to M6 clear of the engines' obstructions.
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells chk_engine \
-    -halo {0 0 0 0}
+    -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Memories, M4 rails to the M5 straps above them

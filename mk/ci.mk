@@ -4,8 +4,11 @@
 
 .PHONY: ci ci-quick
 
-# Model tests, function and mutants at both levels, the flow at full size,
-# early sign-off and the floorplan check on each placed level
+# Model tests; function, coverage and mutants through the sign-off
+# command; the flow at full size to GDS at both levels; equivalence of
+# the synthesized and routed netlists; the scan shift and reset
+# simulations; the routed levels' integration checks, router DRC and
+# slack against the pending list; early sign-off and the floorplan check
 ci:
 	python3 scripts/ci.py
 

@@ -151,7 +151,7 @@ def main():
     record("pytest", code == 0, f"{tail[-1] if tail else 'no output'} ({seconds:.0f} s)")
 
     # Function at both levels, mutants at the top
-    checks = {"kepel_chk": "lock,design,bench" + ("" if arguments.skip_mutants else ",mutants"),
+    checks = {"kepel_chk": "lock,design,bench,coverage" + ("" if arguments.skip_mutants else ",mutants"),
               "chk_engine": "lock,design,bench"}
     for level in LEVELS:
         out = os.path.join(SIGNOFF_OUT, level + ".function")
@@ -174,8 +174,29 @@ def main():
     code, seconds, tail = run("equiv-final", "make equiv-final")
     record("equiv-final", code == 0, f"exit {code} ({seconds:.0f} s)")
 
+    # Scan shift through every chain of the routed netlists, and the
+    # four-state reset simulation
+    for name in ("scan-sim", "reset-sim"):
+        code, seconds, tail = run(name, f"make {name}")
+        key = name.replace("-", "_")
+        listed = key in keys
+        detail = (tail[-1] if tail else "no output") + f" ({seconds:.0f} s)"
+        if code == 0 and listed:
+            record(name, False, f"pending row {key} lists no failure any more")
+        else:
+            record(name, code == 0 or listed, ("listed in pending: " if code and listed else "") + detail)
+
     # Routed levels: constraints, macros, supplies, wiring, router DRC, slack
     for level in LEVELS:
+        final = os.path.join("build", level, "final.def")
+        code, seconds, tail = run(f"floorplan-final-{level}",
+                                  f"python3 scripts/check_floorplan.py {level} {final}")
+        listed = "check_floorplan" in keys
+        failures = [line for line in tail if "FAIL" in line]
+        record(f"floorplan-final-{level}", code == 0 or listed,
+               "targets met" if code == 0 else ("listed in pending: " if listed else "not listed: ")
+               + "; ".join(failures[:3]))
+
         code, seconds, tail = run(f"checks-{level}", f"make checks-{level}")
         if code != 0:
             record(f"route-{level}", False, f"checks exit {code}: " + " | ".join(tail[-3:]))

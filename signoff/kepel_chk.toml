@@ -5,6 +5,10 @@
 include = ["signoff/kepel_chk.limits.toml", "signoff/kepel_chk.power.toml"]
 design  = "designs/kepel_chk.json"
 
+# The top holds about 150,000 placed cells, so every tool gets three
+# times its usual time
+patience = 3
+
 [files]
 synth = "build/kepel_chk/synth.v"
 def   = "build/kepel_chk/final.def"
