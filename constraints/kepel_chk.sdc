@@ -115,8 +115,8 @@ set_output_delay {*}$ref -max 5000 $reg_outputs
 set_output_delay {*}$ref -min 0    $reg_outputs
 
 # Test interface, north edge
-# Chains 0 to 31 are the engines' and 32 to 45 the top's core flops,
-# 46 to 48 hold the fabric flops and 49 the reference flops. Shift
+# Chains 0 to 31 are the engines' and 32 to 46 the top's core flops,
+# 47 to 49 hold the fabric flops and 50 the reference flops. Shift
 # gives the tester 3 ns of the 10 ns cycle each way. In functional
 # operation the scan outputs still switch, but nothing outside samples
 # them, so they are timed to the clock edge with no outside budget.
@@ -125,7 +125,7 @@ if {$sdc_mode eq "shift"} {
 } else {
     set scan_budget 0
 }
-foreach {clock first last} {core_clk 0 45 fab_clk 46 48 ref_clk 49 49} {
+foreach {clock first last} {core_clk 0 46 fab_clk 47 49 ref_clk 50 50} {
     set chain_inputs  {}
     set chain_outputs {}
     for {set chain $first} {$chain <= $last} {incr chain} {

@@ -96,8 +96,8 @@ reg_wdata   in   32     ref_clk                            5 ns    write data
 reg_rdata   out  32     ref_clk                            5 ns    read data, 0 outside a read acknowledge
 test_mode   in   1      1 in scan, PLL bypassed
 scan_en     in   1      all                                10 ns   scan shift enable
-scan_in     in   50     all                                10 ns   scan chain inputs
-scan_out    out  50     all                                10 ns   scan chain outputs
+scan_in     in   51     all                                10 ns   scan chain inputs
+scan_out    out  51     all                                10 ns   scan chain outputs
 ==========  ===  =====  =================================  ======  =======================================
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. The PLL supply
@@ -296,7 +296,7 @@ core reset empties the data path (section 8.2), so software should change
 
 In shift mode ``test_mode`` and ``scan_en`` are 1, the PLL is bypassed (its
 ``BYPASS`` pin is the register OR ``test_mode``) and every clock runs at
-100 MHz. The applied divider holds its value in test mode. The 50 chains are
+100 MHz. The applied divider holds its value in test mode. The 51 chains are
 mapped in the Kepel-CHK specification, section 10.3. ``test_mode`` may change
 only while all three resets are asserted, and the resets must stay asserted for
 at least their minimum length after it falls.

@@ -26,13 +26,22 @@ set out [open $report_dir/10_checks_$mode.rpt w]
 check_setup -verbose -unconstrained_endpoints > $report_dir/10_unconstrained_$mode.rpt
 set handle [open $report_dir/10_unconstrained_$mode.rpt]
 set unconstrained 0
+set unused_inputs  0
 foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s+\S+/\S+\s*$|^\s+\S+\s*$} $line]} {
-        incr unconstrained
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+        continue
     }
+    # An input port that nothing reads ends no path, but is listed too
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"} {
+        incr unused_inputs
+        continue
+    }
+    incr unconstrained
 }
 close $handle
 puts $out [format "%-24s %d" unconstrained_endpoints $unconstrained]
+puts $out [format "%-24s %d" unused_input_ports $unused_inputs]
 
 # ----------------------------------------------------------------------
 # Macros

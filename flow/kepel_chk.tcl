@@ -56,9 +56,9 @@ set extra_supplies   {VDDPLL}
 # ----------------------------------------------------------------------
 
 set scan_chain_limit 1500
-set scan_chains      18
+set scan_chains      19
 set scan_in_base     32
-set scan_plan        {fab_clk 46 48 ref_clk 49 49 * 32 45}   ;# clock source, chains
+set scan_plan        {fab_clk 47 49 ref_clk 50 50 * 32 46}   ;# clock source, chains
 set sync_first_stage {*.meta *.meta\[*\]}
 set scan_exclude     {u_clkrst.div_applied*}   ;# the applied PLL divider holds through shift
 

@@ -37,11 +37,11 @@ module kepel_chk (
   output logic [31:0]  reg_rdata,
   input  logic         test_mode,
   input  logic         scan_en,
-  // The top's own chains (32 to 49) are stitched after placement.
+  // The top's own chains (32 to 50) are stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [49:0]  scan_in,
+  input  logic [50:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [49:0]  scan_out
+  output logic [50:0]  scan_out
 );
 
   // Hardened engines take their size from the package, never by override
@@ -653,6 +653,6 @@ module kepel_chk (
   // Scan
   // ====================================================================
 
-  assign scan_out[49:32] = '0;
+  assign scan_out[50:32] = '0;
 
 endmodule

@@ -153,8 +153,8 @@ module kepel_chk_tb;
 
   logic         test_mode;
   logic         scan_en;
-  logic [49:0]  scan_in;
-  logic [49:0]  scan_out;
+  logic [50:0]  scan_in;
+  logic [50:0]  scan_out;
 
   // ------------------------------------------------------------------
   // Design under test

@@ -28,7 +28,7 @@ module reset_x_tb;
   logic         dsc_abort;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
-  logic [49:0]  scan_out;
+  logic [50:0]  scan_out;
   string        omitted;
   int           checks;
   int           unknown;
@@ -71,7 +71,7 @@ module reset_x_tb;
     .reg_rdata  (reg_rdata),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
-    .scan_in    (50'd0),
+    .scan_in    (51'd0),
     .scan_out   (scan_out)
   );
 
