@@ -29,7 +29,25 @@ macros. The records beside this file give cause and fix.
    T6     kepel_chk   placement       -21.6      -0.18       not run   not run   not run    130,363      18,516      segment_bands.rst
    T7     kepel_chk   placement       -66.9      -2.32       not run   not run   not run    131,264      18,568      ring_read.rst
    T8     kepel_chk   placement       0.0        0.00        not run   not run   not run    136,579      19,376      ring_read.rst
+   E3     chk_engine  route           0.0        0.00        met       none      16         43,416       5,929       first_route.rst
+   E4     chk_engine  GDS             0.0        0.00        met       none      0          43,416       5,929       first_route.rst
+   T9     kepel_chk   GDS             -138.5     -35.22      met       none      46         158,174      21,266      first_route.rst
+   E5     chk_engine  GDS             0.0        0.00        met       none      0          44,063       5,957       first_route.rst
+   T10    kepel_chk   GDS             -141.0     -43.81      met       none      46         162,269      n/a         first_route.rst
+   T11    kepel_chk   GDS             -0.9       -0.00       met       none      46         149,366      n/a         first_route.rst
+   T12    kepel_chk   GDS             -61.8      -5.87       met       none      0          146,937      20,997      first_route.rst
+   T13    kepel_chk   GDS             -44.5      -5.49       met       none      0          149,947      21,176      first_route.rst
+   E6     chk_engine  GDS             0.0        0.00        met       none      0          44,158       5,964       first_route.rst
+   T14    kepel_chk   GDS             -8.3       -0.04       met       none      0          144,707      20,564      first_route.rst
+   T15    kepel_chk   GDS             0.0        0.00        met       none      0          153,539      21,296      first_route.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
+
+From run E3 on, WNS and TNS are the worst over every clock at the slow
+corner and hold is judged at the fast corner, both on the flow's own
+extraction after routing, with the clock trees propagated. Overflow is the
+global route's after its last pass ("none": every edge over its adjusted
+capacity still had free tracks, and detailed routing completed). DRC is the
+router's marker count.
 
 The function runs of the sign-off command are listed in the table below.
 

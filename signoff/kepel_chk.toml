@@ -194,3 +194,12 @@ reason = "the walker's state is reset to IDLE and only ever loaded with one of i
 [[rebuilt]]
 committed = "signoff/kepel_chk.power.toml"
 built     = "build/kepel_chk/power_sources.toml"
+
+# ----------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit words, and the interface ignores bits 1 and 0"
