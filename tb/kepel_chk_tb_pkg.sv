@@ -274,7 +274,7 @@ package kepel_chk_tb_pkg;
         planned[at[i]] = 1'b1;
         want_strict[at[i]] = strict_hit[i];
       end
-      for (int attempt = 0; attempt < 8; attempt++) begin
+      for (int attempt = 0; attempt < 64; attempt++) begin
         fill_random();
         good = clear_hits(none, loose);
         foreach (at[i]) begin
