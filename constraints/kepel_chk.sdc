@@ -119,9 +119,12 @@ set_output_delay {*}$ref -min 0    $reg_outputs
 # 47 to 49 hold the fabric flops and 50 the reference flops. Shift
 # gives the tester 3 ns of the 10 ns cycle each way. In functional
 # operation the scan outputs still switch, but nothing outside samples
-# them, so they are timed to the clock edge with no outside budget.
+# them: sign-off, which wants a budget on every output, gets 10 ps, and
+# the flow none.
 if {$sdc_mode eq "shift"} {
     set scan_budget 3000
+} elseif {$sdc_mode eq "func"} {
+    set scan_budget 10
 } else {
     set scan_budget 0
 }

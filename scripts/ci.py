@@ -177,7 +177,7 @@ def main():
     # Scan shift through every chain of the routed netlists, and the
     # four-state reset simulation
     for name in ("scan-sim", "reset-sim"):
-        code, seconds, tail = run(name, f"make {name}")
+        code, seconds, tail = run(name, f"make --no-print-directory {name}")
         key = name.replace("-", "_")
         listed = key in keys
         detail = (tail[-1] if tail else "no output") + f" ({seconds:.0f} s)"

@@ -69,8 +69,7 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Scan chains, 3 ns of the tester's 10 ns cycle; in functional operation
-# the inputs are held and the outputs, which nothing samples, are timed
-# to the clock edge.
+# the inputs are held and the outputs, which nothing samples, get 10 ps.
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["shift"]
@@ -84,7 +83,7 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 
 # ----------------------------------------------------------------------
 # Macros
