@@ -237,16 +237,26 @@ held descriptors kept after a core reset (R-3)           ``+test=resets``, descr
 abort length one too long (DR-2)                         ``+test=resets``
 =======================================================  ====================================================
 
-The checks below were not run, and the rows that rest on them are not
-closed.
+The checks below were run on the routed runs E6 and T15 (runs/runs.rst).
 
-- The scan shift simulation through every chain (DR-8) has not yet been run.
-- The four-state reset simulation script (DR-7) has not yet been run. The
-  twelve runs in the four-state simulator check that no control output is
-  unknown after reset, but they do not replace it.
-- Flat timing across the two levels (DR-4) has not yet been run, because
-  neither level is routed.
-- Static IR analysis with the bump feed points (DR-10) has not yet been run.
+- The scan shift simulation (DR-8, ``make scan-sim``) traced all 51 chains
+  in the routed netlists, with the applied PLL divider off the chains, and
+  shifted a walking one, a flush and a pseudo-random word through them. It
+  passes, and the PLL's ``DIV`` and ``BYPASS`` pins held through shift.
+  Its first run, on T9, found the divider on chain 49.
+- The four-state reset simulation (DR-7, ``make reset-sim``) holds the three
+  resets for 100 ns and finds no control output unknown in the 5 us after.
+- Flat timing across the two levels (DR-4, ``make flat-timing``) gives
+  +37.6 ps of setup and +39.9 ps of hold through the ``lst_`` and ``cmt_``
+  ports, and +2.1 ps of setup and +5.7 ps of hold over every path.
+- Static IR analysis with the bump feed points (DR-10, sign-off run S9)
+  misses: the top drops 7.2% on VDD, 7.4% on VSS and 7.0% on ``VDDPLL``,
+  against 2% each, and the engine 0.68% against 1% (run S8). The row stays
+  open, with the figures in signoff/pending.
+
+The two runs below differ from the review's cases, and the rows that rest
+on them are not closed.
+
 - The run of DR-3 at 8 positions is skipped. ``POSITIONS`` is a constant of
   the engine package, the design is built at 16, and the testbench runs the
   design as built. The engine RTL was simulated at 8 when it was written, but

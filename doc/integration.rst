@@ -5,8 +5,8 @@ Kepel-CHK integration notes
 1. Block
 ========
 
-Kepel-CHK is a hard block of 630.72 x 395.28 um in ASAP7 (the floorplan of the
-current placement), routed on M1 to M7 with its long edge to the south. It
+Kepel-CHK is a hard block of 630.72 x 395.28 um in ASAP7 (core 628.56 x 393.12
+um, routed run T15), routed on M1 to M7 with its long edge to the south. It
 contains four copies of the engine partition, 58 SRAM macros and the PLL. The
 fabric bridge abuts its south edge. The register port, reference clock, resets
 and scan ports are on the north edge, and the east and west edges have no pins.
@@ -104,26 +104,29 @@ The south edge follows the fabric bridge's order, west to east: for each byte
 ``k`` from 0 to 63, ``in_data[8k+7:8k]``, ``out_data[8k+7:8k]`` and
 ``out_cut[k]``, then the stream controls, the descriptor port, ``fab_clk`` and
 ``fab_rst_n`` (1,225 pins). The bridge must keep the same order on its north
-edge. The north edge carries, west to east, ``ref_clk``, ``ref_rst_n``,
-``core_rst_n``, the register port, ``test_mode``, ``scan_en``, ``scan_in`` and
-``scan_out`` (180 pins). The PLL and its 10 um halo sit at the north edge in the
-centre column, and no top-level wire or cell may enter the halo on M1 to M7.
+edge. The north edge carries 182 pins. Each engine's 16 scan pins stand over
+the end of that engine which holds its own scan ports. Between the first two
+groups lie, west to east, ``test_mode``, ``scan_en``, the top's chains 32 to
+40, the register port, ``core_rst_n``, ``ref_rst_n`` and ``ref_clk``, and the
+top's chains 41 to 50 lie between the last two. The PLL and its 10 um halo
+sit at the north edge in the centre column, and no top-level wire or cell may
+enter the halo on M1 to M7.
 
 7. Scan
 =======
 
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
-bypass the PLL, so every chain runs on the reference clock. The 50 chains map
+bypass the PLL, so every chain runs on the reference clock. The 51 chains map
 to the ports as below. Each chain holds flops of one clock domain only, and
-needs no lockup latch. The flop counts are those of the current placement.
+needs no lockup latch. The flop counts are those of the routed run T15.
 
 ========  ===============================================================  ==============================
 Chains    Flops                                                            Flops a chain
 ========  ===============================================================  ==============================
 0 to 31   chain ``8e + c`` is chain ``c`` of ``u_engine<e>`` (e = 0 to 3)  815 or 816
-32 to 45  the top's core-domain flops                                      1,476 or 1,477 (20,674 in all)
-46 to 48  the top's fabric-domain flops                                    1,018 or 1,019 (3,056 in all)
-49        the top's reference-domain flops                                 329
+32 to 46  the top's core-domain flops                                      1,453 or 1,454 (21,807 in all)
+47 to 49  the top's fabric-domain flops                                    1,018 or 1,019 (3,056 in all)
+50        the top's reference-domain flops                                 321
 ========  ===============================================================  ==============================
 
 Every chain is within the limit of 1,500 flops. The resets must be applied

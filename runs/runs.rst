@@ -61,7 +61,18 @@ The function runs of the sign-off command are listed in the table below.
    S3     chk_engine  lock, design, bench      PASS, tested through the top as u_engine0 to u_engine3
    S4     kepel_chk   mutants                  PASS; 26 of 30 caught, control 15 of 20, after the bench was extended
    S5     kepel_chk   mutants, in CI           PASS; 27 of 30 caught, control 15 of 20, at commit 8b2bb23
+   S6     chk_engine  whole, on E4             FAIL; 24 passed, gatesim, ir, electrical and record failed
+   S7     chk_engine  whole, on E5             stopped when E6 replaced E5; every check reached passed
+   S8     chk_engine  whole, on E6             FAIL; 26 passed, gatesim failed (bench content search)
+   S9     kepel_chk   whole, on T15            stopped before eight checks reported; ir, gatesim failed
+   F1     both        flat timing, E6 and T15  PASS; +2.1 ps setup, +5.7 ps hold
    =====  ==========  =======================  ===========================================
+
+The CI steps were run on a clean clone of commit 95d7b64 with an empty home
+folder: 18 passed and 0 failed in 46 minutes, and the routed DEFs of both
+levels were byte for byte those of runs E6 and T15. A clone of 251ac5f had
+failed on the early run of the top (sdc, output delay 0 on the functional
+scan outputs) and on the placement slack gate (-9.3 ps not listed).
 
 The CI steps were run on a clean clone of commit 8b2bb23 with an empty home
 folder: 11 passed and 0 failed in 22.5 minutes, the mutant check included.
