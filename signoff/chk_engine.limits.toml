@@ -34,3 +34,19 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# Outline at RTL freeze, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 26750
+
+# Rectangle within 1.5:1
+[[goal]]
+figure = "die_aspect"
+value  = "die_height_um / die_width_um"
+min    = 0.6667
+max    = 1.5

@@ -122,3 +122,15 @@ min    = 2250
 figure = "bench_positions"
 min    = 8
 max    = 16
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 249400
+
+# 1.6:1 with the long edge south
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.55
+max    = 1.65
