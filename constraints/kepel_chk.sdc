@@ -42,6 +42,13 @@ if {$sdc_mode eq "shift"} {
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
+# Lock flag. The data sheet gives LOCK as asynchronous, so the PLL's view
+# has no arc to it, and a virtual clock of its own launches it.
+create_clock -name pll_lock -period 10000
+set_clock_uncertainty -setup 25 [get_clocks pll_lock]
+set_clock_uncertainty -hold  8  [get_clocks pll_lock]
+set_input_delay 0 -clock pll_lock [get_pins $pll/LOCK]
+
 # ======================================================================
 # Test mode
 # ======================================================================
@@ -155,11 +162,10 @@ set reset_ports [get_ports {core_rst_n fab_rst_n ref_rst_n}]
 set_max_delay 709 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# LOCK comes from the lock detector and is asynchronous to REF, although
-# the PLL's view hangs it on REF. It enters a two-flop synchronizer on
-# ref_clk, so bound it as a crossing and drop its hold check.
-set_max_delay 709 -ignore_clock_latency -through [get_pins $pll/LOCK]
-set_false_path -hold -through [get_pins $pll/LOCK]
+# LOCK enters a two-flop synchronizer on ref_clk, so bound the wire to
+# its first stage as a crossing and drop the hold check.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks pll_lock]
+set_false_path -hold -from [get_clocks pll_lock]
 
 # DIV and BYPASS are launched by ref_clk registers and checked at REF by
 # the PLL's own setup and hold arcs, so they need no exception here.

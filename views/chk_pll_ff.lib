@@ -115,46 +115,12 @@ library (chk_pll_ff) {
         }
       }
     }
-    /* Lock flag. Its detector counts reference cycles, so it is launched
-       by REF; the design still treats it as asynchronous and bounds it. */
+    /* Lock flag, asynchronous to every input: no timing arc */
     pin (LOCK) {
       direction : output ;
       max_capacitance : 20.0 ;
       related_power_pin : VDDPLL ;
       related_ground_pin : VSS ;
-      timing () {
-        related_pin : "REF" ;
-        timing_sense : non_unate ;
-        timing_type : rising_edge ;
-        cell_rise (delay_3x3) {
-          values ( \
-            "34.07, 40.01, 59.81", \
-            "36.96, 42.90, 62.70", \
-            "46.86, 52.80, 72.60" \
-          );
-        }
-        cell_fall (delay_3x3) {
-          values ( \
-            "34.07, 40.01, 59.81", \
-            "36.96, 42.90, 62.70", \
-            "46.86, 52.80, 72.60" \
-          );
-        }
-        rise_transition (delay_3x3) {
-          values ( \
-            "8.80, 18.70, 51.70", \
-            "8.80, 18.70, 51.70", \
-            "8.80, 18.70, 51.70" \
-          );
-        }
-        fall_transition (delay_3x3) {
-          values ( \
-            "8.80, 18.70, 51.70", \
-            "8.80, 18.70, 51.70", \
-            "8.80, 18.70, 51.70" \
-          );
-        }
-      }
     }
     pin (BYPASS) {
       direction : input ;

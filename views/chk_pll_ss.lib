@@ -115,46 +115,12 @@ library (chk_pll_ss) {
         }
       }
     }
-    /* Lock flag. Its detector counts reference cycles, so it is launched
-       by REF; the design still treats it as asynchronous and bounds it. */
+    /* Lock flag, asynchronous to every input: no timing arc */
     pin (LOCK) {
       direction : output ;
       max_capacitance : 20.0 ;
       related_power_pin : VDDPLL ;
       related_ground_pin : VSS ;
-      timing () {
-        related_pin : "REF" ;
-        timing_sense : non_unate ;
-        timing_type : rising_edge ;
-        cell_rise (delay_3x3) {
-          values ( \
-            "61.95, 72.75, 108.75", \
-            "67.20, 78.00, 114.00", \
-            "85.20, 96.00, 132.00" \
-          );
-        }
-        cell_fall (delay_3x3) {
-          values ( \
-            "61.95, 72.75, 108.75", \
-            "67.20, 78.00, 114.00", \
-            "85.20, 96.00, 132.00" \
-          );
-        }
-        rise_transition (delay_3x3) {
-          values ( \
-            "16.00, 34.00, 94.00", \
-            "16.00, 34.00, 94.00", \
-            "16.00, 34.00, 94.00" \
-          );
-        }
-        fall_transition (delay_3x3) {
-          values ( \
-            "16.00, 34.00, 94.00", \
-            "16.00, 34.00, 94.00", \
-            "16.00, 34.00, 94.00" \
-          );
-        }
-      }
     }
     pin (BYPASS) {
       direction : input ;

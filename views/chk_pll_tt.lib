@@ -115,46 +115,12 @@ library (chk_pll_tt) {
         }
       }
     }
-    /* Lock flag. Its detector counts reference cycles, so it is launched
-       by REF; the design still treats it as asynchronous and bounds it. */
+    /* Lock flag, asynchronous to every input: no timing arc */
     pin (LOCK) {
       direction : output ;
       max_capacitance : 20.0 ;
       related_power_pin : VDDPLL ;
       related_ground_pin : VSS ;
-      timing () {
-        related_pin : "REF" ;
-        timing_sense : non_unate ;
-        timing_type : rising_edge ;
-        cell_rise (delay_3x3) {
-          values ( \
-            "44.60, 52.38, 78.30", \
-            "48.38, 56.16, 82.08", \
-            "61.34, 69.12, 95.04" \
-          );
-        }
-        cell_fall (delay_3x3) {
-          values ( \
-            "44.60, 52.38, 78.30", \
-            "48.38, 56.16, 82.08", \
-            "61.34, 69.12, 95.04" \
-          );
-        }
-        rise_transition (delay_3x3) {
-          values ( \
-            "11.52, 24.48, 67.68", \
-            "11.52, 24.48, 67.68", \
-            "11.52, 24.48, 67.68" \
-          );
-        }
-        fall_transition (delay_3x3) {
-          values ( \
-            "11.52, 24.48, 67.68", \
-            "11.52, 24.48, 67.68", \
-            "11.52, 24.48, 67.68" \
-          );
-        }
-      }
     }
     pin (BYPASS) {
       direction : input ;

@@ -279,23 +279,12 @@ def liberty_text(corner):
     lines += [
         "      }",
         "    }",
-        "    /* Lock flag. Its detector counts reference cycles, so it is launched",
-        "       by REF; the design still treats it as asynchronous and bounds it. */",
+        "    /* Lock flag, asynchronous to every input: no timing arc */",
         "    pin (LOCK) {",
         "      direction : output ;",
         f"      max_capacitance : {LOCK_MAX_CAP_FF:.1f} ;",
         "      related_power_pin : VDDPLL ;",
         "      related_ground_pin : VSS ;",
-        "      timing () {",
-        '        related_pin : "REF" ;',
-        "        timing_sense : non_unate ;",
-        "        timing_type : rising_edge ;",
-    ]
-    for group, values in (("cell_rise", delay), ("cell_fall", delay),
-                          ("rise_transition", slew), ("fall_transition", slew)):
-        lines += [f"        {group} (delay_3x3) {{", "          " + table(values), "        }"]
-    lines += [
-        "      }",
         "    }",
         "    pin (BYPASS) {",
         "      direction : input ;",
