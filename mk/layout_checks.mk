@@ -2,7 +2,7 @@
 # layout_checks.mk   Flat timing, clock reports and layout targets
 # ----------------------------------------------------------------------
 
-.PHONY: flat-timing clock-report layout-checks
+.PHONY: flat-timing pll-timing budgets clock-report layout-checks
 
 BUILD  ?= build
 LEVELS := chk_engine kepel_chk
@@ -25,6 +25,7 @@ FLAT_DIR     ?= $(BUILD)/flat
 FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= slow fast
 PENDING      ?= signoff/pending
+FLAT_SDC     ?= constraints/kepel_chk.sdc
 ESTIMATE_DIR := $(FLAT_DIR)/estimate
 
 # A routed level gives its netlist and extracted SPEF. Until then its
@@ -63,34 +64,93 @@ $(ESTIMATE_DIR)/$(1).spef: FORCE
 endef
 $(foreach level,$(LEVELS),$(eval $(call estimate_rules,$(level))))
 
-# One session for each mode and corner, $(1) mode, $(2) corner
+# One session for each mode and corner, $(1) mode, $(2) corner. A failed
+# session leaves no report, but its list of drivers without parasitics
+# stays beside the log.
 define flat_rules
 $(FLAT_DIR)/$(1)_$(2).rpt: $(flat_estimates) FORCE
 	@for file in $(call flat_netlist,kepel_chk) $(call flat_spef,kepel_chk,$(2)) \
-	    $(call flat_netlist,chk_engine) $(call flat_spef,chk_engine,$(2)); do \
+	    $(call flat_netlist,chk_engine) $(call flat_spef,chk_engine,$(2)) $(FLAT_SDC); do \
 	    test -f $$$$file || { echo "FAIL flat timing: missing $$$$file"; exit 1; }; done
 	@mkdir -p $$(@D)
 	@echo "flat timing, $(1) mode, $(2) corner"
-	@rm -f $$@
-	@LEVEL=kepel_chk BUILD_DIR=$(BUILD)/kepel_chk SDC_FILE=constraints/kepel_chk.sdc SIGNOFF_MODE=$(1) \
+	@rm -f $$@ $$(basename $$@).*.rpt
+	@LEVEL=kepel_chk BUILD_DIR=$(BUILD)/kepel_chk SDC_FILE=$(FLAT_SDC) SIGNOFF_MODE=$(1) \
 	FLAT_CORNER=$(2) FLAT_PARASITICS="$(call flat_kind,kepel_chk) $(call flat_kind,chk_engine)" FLAT_REPORT=$$@ \
 	FLAT_TOP_NETLIST=$(call flat_netlist,kepel_chk) FLAT_TOP_SPEF=$(call flat_spef,kepel_chk,$(2)) \
 	FLAT_ENGINE_NETLIST=$(call flat_netlist,chk_engine) FLAT_ENGINE_SPEF=$(call flat_spef,chk_engine,$(2)) \
 	$$(TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
-	|| { tail -20 $(FLAT_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
+	|| { grep -h "^unannotated\|^unexplained" $(FLAT_DIR)/$(1)_$(2).log; tail -1 $(FLAT_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
 
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
 
-# A group with negative slack fails unless the pending list holds its key,
-# flat_timing.CHECK.MODE.GROUP (setup or hold; func or shift; all,
-# lst_cmt, seg or pll), with * allowed, such as flat_timing.setup.func.all.
-# The keys hold no colon, so the sign-off command leaves them alone.
+# Routed DEFs confirm that the nets without parasitics have no wire
+flat_defs = $(foreach level,kepel_chk chk_engine,$(if $(filter extracted,$(call flat_kind,$(level))),\
+    --def $(if $(filter kepel_chk,$(level)),top,engine)=$(call FINAL_DEF,$(level))))
+
+# Each session judges setup and hold at its own corner. A group with
+# negative slack fails unless the pending list holds its key,
+# flat_timing.CHECK.MODE.CORNER.GROUP (setup or hold; func or shift; slow
+# or fast; all, lst_cmt, seg or pll), with * allowed, such as
+# flat_timing.hold.*.fast.all. The keys hold no colon, so the sign-off
+# command leaves them alone.
 
 flat-timing: $(FLAT_REPORTS)
-	@python3 scripts/flat_summary.py $(FLAT_REPORTS) --pending $(PENDING) \
+	@python3 scripts/flat_summary.py $(FLAT_REPORTS) --pending $(PENDING) $(flat_defs) \
 	    --summary $(FLAT_DIR)/summary.rpt $(if $(filter final,$(FLAT_SOURCE)),--require-extracted)
+
+# ======================================================================
+# PLL divider and bypass inputs
+# ======================================================================
+
+# DIV and BYPASS against the PLL's setup and hold at REF, on the routed
+# top with the engine's timing views and in the flat run, at each corner.
+# Only func is timed, because in shift test_mode holds BYPASS and the
+# divider register does not change.
+PLL_DIR     ?= $(FLAT_DIR)/pll
+PLL_CORNERS ?= slow fast
+PLL_VIEWS   := top flat
+ENGINE_VIEW  = $(BUILD)/chk_engine/abstract/chk_engine_$(if $(filter slow,$(1)),SS,FF).lib
+
+# $(1) view, $(2) corner
+define pll_rules
+$(PLL_DIR)/$(1)_$(2).rpt: FORCE
+	@for file in $(call FINAL_NETLIST,kepel_chk) $(call FINAL_SPEF,kepel_chk,$(2)) $(FLAT_SDC) \
+	    $(if $(filter flat,$(1)),$(call FINAL_NETLIST,chk_engine) $(call FINAL_SPEF,chk_engine,$(2)),$(call ENGINE_VIEW,$(2))); do \
+	    test -f $$$$file || { echo "FAIL PLL timing: missing $$$$file"; exit 1; }; done
+	@mkdir -p $$(@D)
+	@echo "PLL timing, $(1), $(2) corner"
+	@rm -f $$@
+	@LEVEL=kepel_chk BUILD_DIR=$(BUILD)/kepel_chk SDC_FILE=$(FLAT_SDC) SIGNOFF_MODE=func \
+	PLL_VIEW=$(1) PLL_CORNER=$(2) PLL_REPORT=$$@ \
+	PLL_TOP_NETLIST=$(call FINAL_NETLIST,kepel_chk) PLL_TOP_SPEF=$(call FINAL_SPEF,kepel_chk,$(2)) \
+	PLL_ENGINE_NETLIST=$(call FINAL_NETLIST,chk_engine) PLL_ENGINE_SPEF=$(call FINAL_SPEF,chk_engine,$(2)) \
+	$$(TIMER) scripts/pll_timing.tcl > $(PLL_DIR)/$(1)_$(2).log 2>&1 \
+	|| { tail -5 $(PLL_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach view,$(PLL_VIEWS),$(foreach corner,$(PLL_CORNERS),$(eval $(call pll_rules,$(view),$(corner)))))
+
+PLL_REPORTS := $(foreach view,$(PLL_VIEWS),$(foreach corner,$(PLL_CORNERS),$(PLL_DIR)/$(view)_$(corner).rpt))
+
+# PLL_SETUP_PS and PLL_HOLD_PS replace the data sheet's figures
+pll-timing: $(PLL_REPORTS)
+	@python3 scripts/pll_timing.py $(PLL_REPORTS) --summary $(PLL_DIR)/summary.rpt \
+	    $(if $(PLL_SETUP_PS),--setup-ps $(PLL_SETUP_PS)) $(if $(PLL_HOLD_PS),--hold-ps $(PLL_HOLD_PS))
+
+# ======================================================================
+# Engine port budgets
+# ======================================================================
+
+# The engine's port budgets, as its constraints set them, against the
+# delay outside the engine in the flat run. A group over its budget
+# fails unless the pending list holds budgets.MODE.CORNER.GROUP.
+ENGINE_SDC ?= constraints/chk_engine.sdc
+
+budgets: $(FLAT_REPORTS)
+	@python3 scripts/budgets.py $(FLAT_REPORTS) --constraints $(ENGINE_SDC) --pending $(PENDING) \
+	    --summary $(FLAT_DIR)/budgets.rpt $(if $(filter final,$(FLAT_SOURCE)),--require-extracted)
 
 # ======================================================================
 # Clock insertion delay and skew

@@ -12,6 +12,7 @@ set top_spef     $::env(FLAT_TOP_SPEF)
 set part_netlist $::env(FLAT_ENGINE_NETLIST)
 set part_spef    $::env(FLAT_ENGINE_SPEF)
 set report_file  $::env(FLAT_REPORT)
+set report_root  [file rootname $report_file]
 
 foreach path [list $top_netlist $top_spef $part_netlist $part_spef $sdc_file] {
     if {![file readable $path]} {
@@ -19,10 +20,10 @@ foreach path [list $top_netlist $top_spef $part_netlist $part_spef $sdc_file] {
     }
 }
 
-# Setup is judged at the slow corner and hold at the fast one
+# Setup and hold are both judged in the session of each corner
 switch $corner {
-    slow    { set lib_corner SS; set delay max; set check setup }
-    fast    { set lib_corner FF; set delay min; set check hold }
+    slow    { set lib_corner SS }
+    fast    { set lib_corner FF }
     default { error "unknown corner $corner" }
 }
 
@@ -48,6 +49,13 @@ read_verilog $part_netlist
 read_verilog $top_netlist
 link_design -hier kepel_chk
 
+# A session holds one corner only. With two, a generated clock (core_clk
+# in shift) would take its latency from both.
+set scenes [sta::scenes]
+if {[llength $scenes] != 1} {
+    error "expected one timing corner in the session, found [llength $scenes]"
+}
+
 # Every leaf cell must have a timing view; taps and fill have none
 set refs {}
 foreach cell [get_cells -hierarchical *] {
@@ -68,15 +76,87 @@ set engines [get_cells -filter "ref_name == chk_engine" *]
 if {[llength $engines] != 4} {
     error "expected four engine instances, found [llength $engines]"
 }
+set engine_names [lmap engine $engines {get_full_name $engine}]
 
 read_spef $top_spef
-foreach engine $engines {
-    read_spef -path [get_full_name $engine] $part_spef
+foreach name $engine_names {
+    read_spef -path $name $part_spef
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    set unannotated 0
+# ----------------------------------------------------------------------
+# Drivers without parasitics
+# ----------------------------------------------------------------------
+
+# Each driver without parasitics must fall in a class that explains it.
+# A driver whose net reaches a load and has no parasitics is a net that
+# the SPEF misses or names differently, and fails the run.
+set classes {
+    open_output  "output pin on no net, so nothing is wired or timed"
+    no_load      "net of its driver alone, so routing draws no wire and extraction writes no entry"
+    unexplained  "net with a load but no parasitics"
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "unread parasitic annotation report: $annotation"
+}
+
+set counts [dict create open_output 0 no_load 0 unexplained 0]
+set listed 0
+set out [open $report_root.unannotated.rpt w]
+puts $out [format "# %-12s %-7s %-40s %-50s %s" class level net pin cell]
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    incr listed
+    set pin [get_pins -quiet $name]
+    set level top
+    set net_name -
+    set cell -
+    if {[llength $pin] != 1} {
+        set class unexplained
+    } else {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            set class open_output
+        } elseif {[llength [get_pins -of_objects $net]] == 1 && [get_ports -quiet -of_objects $net] eq ""} {
+            set class no_load
+        } else {
+            set class unexplained
+        }
+        if {$net ne ""} {
+            set net_name [get_full_name $net]
+        }
+    }
+    foreach engine $engine_names {
+        if {[string match $engine/* $name]} {
+            set level engine
+            regsub "^$engine/" $net_name {} net_name
+        }
+    }
+    dict incr counts $class
+    puts $out [format "%-14s %-7s %-40s %-50s %s" $class $level $net_name $name $cell]
+    if {$class eq "unexplained"} {
+        puts "unexplained driver without parasitics: $name ($cell, net $net_name)"
+    }
+}
+close $out
+
+if {$listed != $unannotated + $partial} {
+    error "parasitic annotation lists $listed drivers, its counts give [expr {$unannotated + $partial}]"
+}
+foreach {class reason} $classes {
+    puts [format "unannotated %-12s %6d  %s" $class [dict get $counts $class] $reason]
+}
+if {$partial > 0} {
+    error "$partial drivers have parasitics on part of their net only"
+}
+if {[dict get $counts unexplained] > 0} {
+    error "[dict get $counts unexplained] drivers without parasitics fall in no listed class ($report_root.unannotated.rpt)"
 }
 
 # ----------------------------------------------------------------------
@@ -106,8 +186,7 @@ set pll_inputs [get_pins -of_objects $pll -filter "name =~ DIV* || name == BYPAS
 
 set list_pins    {}
 set segment_pins {}
-foreach engine $engines {
-    set name [get_full_name $engine]
+foreach name $engine_names {
     lappend list_pins    {*}[get_pins $name/lst_*] {*}[get_pins $name/cmt_*]
     lappend segment_pins {*}[get_pins $name/seg_*]
 }
@@ -143,62 +222,125 @@ set groups [list \
 
 set rows {}
 set detail ""
-foreach {group selection} $groups {
-    if {$group eq "all"} {
-        # Every endpoint is too many to list: the worst path of each
-        # clock group gives WNS, the failing endpoints give TNS
-        lassign [summarize [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]] worst
-        lassign [summarize [group_paths $delay {} 0.0]] failing_worst total failing
-        set endpoints -
-    } else {
-        set paths [group_paths $delay $selection 1e30]
-        lassign [summarize $paths] worst total failing
-        set endpoints [llength $paths]
-    }
-    if {$worst eq ""} {
-        set worst nan
-    }
-    lappend rows [list $group $worst $total $endpoints $failing]
-    append detail "# $group\n"
-    if {$worst ne "nan"} {
-        with_output_to_variable text {
-            report_checks -path_delay $delay {*}$selection -group_path_count 3 -fields {slew cap}
+foreach {check delay} {setup max hold min} {
+    foreach {group selection} $groups {
+        if {$group eq "all"} {
+            # Every endpoint is too many to list: the worst path of each
+            # clock group gives WNS, the failing endpoints give TNS
+            lassign [summarize [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]] worst
+            lassign [summarize [group_paths $delay {} 0.0]] failing_worst total failing
+            set endpoints -
+        } else {
+            set paths [group_paths $delay $selection 1e30]
+            lassign [summarize $paths] worst total failing
+            set endpoints [llength $paths]
         }
-        append detail $text
+        if {$worst eq ""} {
+            set worst nan
+        }
+        lappend rows [list $check $group $worst $total $endpoints $failing]
+        append detail "# $check $group\n"
+        if {$worst ne "nan"} {
+            with_output_to_variable text {
+                report_checks -path_delay $delay {*}$selection -group_path_count 3 -fields {slew cap}
+            }
+            append detail $text
+        }
     }
 }
 
-# The PLL's own check, as its Liberty gives it
-set pll_check nan
-if {[llength [find_timing_paths -path_delay $delay -to $pll_inputs]]} {
-    with_output_to_variable text {report_checks -path_delay $delay -to $pll_inputs}
-    if {[regexp "(-?\[0-9.\]+)\\s+\\S+\\s+library $check time" $text -> value]} {
-        set pll_check [expr {abs($value)}]
+# ----------------------------------------------------------------------
+# Engine ports
+# ----------------------------------------------------------------------
+
+# Mean clock arrival at each engine's registers, midway between early
+# and late, which the engine's port budgets count from. SRAMs and clock
+# gates are not registers of the tree.
+set clock_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]
+set arrivals {}
+foreach name $engine_names {
+    set sum 0.0
+    set count 0
+    foreach pin $clock_pins {
+        if {![string match $name/* [get_full_name $pin]]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]
+                || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            continue
+        }
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        error "no clocked registers found in $name"
+    }
+    dict set arrivals $name [list [expr {$sum / $count}] $count]
+}
+
+# Arrival, required time and slack at every engine pin. A pin on a net
+# shows the times of the net's driver.
+proc pin_time {pin property} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        return -
+    }
+    return [format %.1f $value]
+}
+
+set out [open $report_root.ports.rpt w]
+puts $out [format "# %-10s %-20s %-9s %11s %12s %9s %11s %12s %9s" instance pin direction \
+    arrival_max required_max slack_max arrival_min required_min slack_min]
+foreach name $engine_names {
+    foreach pin [get_pins $name/*] {
+        set port [get_property $pin name]
+        if {$port eq "clk"} {
+            continue
+        }
+        set values [lmap property {arrival_max required_max slack_max arrival_min required_min slack_min} {
+            pin_time $pin $property
+        }]
+        puts $out [format "%-12s %-20s %-9s %11s %12s %9s %11s %12s %9s" $name $port \
+            [get_property $pin direction] {*}$values]
     }
 }
+close $out
 
 # ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
 
 set out [open $report_file w]
-puts $out "# flat timing, mode $mode, $corner corner, $check"
+puts $out "# flat timing, mode $mode, $corner corner"
 puts $out [format "%-14s %s %s %s" top $top_parasitics $top_netlist $top_spef]
 puts $out [format "%-14s %s %s %s" engine $part_parasitics $part_netlist $part_spef]
-puts $out [format "%-14s %s" instances [join [lmap engine $engines {get_full_name $engine}]]]
-puts $out [format "%-14s %d" unannotated $unannotated]
-puts $out [format "%-14s %s" pll_check_ps $pll_check]
-puts $out [format "%-14s %12s %14s %10s %8s" group wns_ps tns_ps endpoints failing]
+puts $out [format "%-14s %s" instances [join $engine_names]]
+puts $out [format "%-14s %s %d" library $lib_corner [llength $scenes]]
+puts $out [format "%-14s %.1f" period_ps [get_property [get_clocks core_clk] period]]
+foreach {class reason} $classes {
+    puts $out [format "%-14s %-12s %6d  %s" unannotated $class [dict get $counts $class] $reason]
+}
+puts $out [format "%-14s %d" partially $partial]
+dict for {name figures} $arrivals {
+    puts $out [format "%-14s %-12s %8.1f %6d" arrival $name {*}$figures]
+}
+puts $out [format "%-6s %-8s %12s %14s %10s %8s" check group wns_ps tns_ps endpoints failing]
 foreach row $rows {
-    lassign $row group worst total endpoints failing
+    lassign $row check group worst total endpoints failing
     if {$worst ne "nan"} {
         set worst [format %.1f $worst]
     }
-    puts $out [format "%-14s %12s %14.1f %10s %8d" $group $worst $total $endpoints $failing]
+    puts $out [format "%-6s %-8s %12s %14.1f %10s %8d" $check $group $worst $total $endpoints $failing]
 }
 puts $out "complete"
 close $out
 
-set out [open [file rootname $report_file].paths.rpt w]
+set out [open $report_root.paths.rpt w]
 puts $out $detail
 close $out
