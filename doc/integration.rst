@@ -2,123 +2,366 @@
 Kepel-CHK integration notes
 =============================
 
+.. contents::
+   :local:
+   :depth: 1
+
 1. Block
 ========
 
-Kepel-CHK is a hard block of 630.72 x 395.28 um in ASAP7 (core 628.56 x 393.12
-um, routed run T15), routed on M1 to M7 with its long edge to the south. It
-contains four copies of the engine partition, 58 SRAM macros and the PLL. The
-fabric bridge abuts its south edge. The register port, reference clock, resets
-and scan ports are on the north edge, and the east and west edges have no pins.
-The ports, streams and registers are given in the Kepel-CHK interface
-specification and the design in the Kepel-CHK specification.
+Kepel-CHK is a hard block of 630.72 x 395.28 um in ASAP7 (core 628.56 x
+393.12 um), routed on M1 to M7 with its long edge to the south. It contains
+four copies of the engine partition ``chk_engine`` (136.08 x 196.56 um, M1 to
+M6) in a row across the north, 26 SRAM macros of its own in the FIFO and ring
+rows along the south, and the PLL ``chk_pll`` at the north edge of the centre
+column. Each engine holds eight more SRAM macros. The fabric bridge abuts the
+south edge. The ports, streams and registers are specified in the Kepel-CHK
+interface specification, and the design in the Kepel-CHK specification.
+
+The figures in these notes come from the routed runs T15 (top) and E6
+(engine). The block is not signed off, and section 10 lists what is open.
+
+.. figure:: images/kepel_chk_T15_layout.png
+   :width: 600
+   :alt: Top level of run T15 with the routing hidden
+
+   Top level of run T15 with the routing hidden. The engines are blue, the
+   SRAMs green and the PLL white, in the purple band of its halo
+   obstructions. The standard cells are grey.
+
+.. figure:: images/chk_engine_E6_layout.png
+   :width: 250
+   :alt: Engine partition of run E6 with the routing hidden
+
+   Engine partition of run E6 with the routing hidden, port edge at the
+   bottom.
 
 2. Hand-off views
 =================
 
-The Makefile builds the views below from a clean checkout. They come from the
-last routed database of each level.
+``make handoff`` builds the views below into ``build/handoff`` (the make
+variable ``HANDOFF_DIR``) from the routed levels in ``build`` (``HANDOFF_FROM``)
+and the committed scripts. It starts no layout run. A routed file that is
+missing fails the target, and so does a view that the manifest does not find.
+Each level has a folder of its own (``chk_engine/``, ``kepel_chk/``), and the
+PLL views stand in ``chk_pll/``. The views and their use in chip integration
+are listed below.
 
-=======  ================================================================================
-View     Content
-=======  ================================================================================
-GDS      the top with the four engines and every macro merged, the PLL as its abstract
-LEF      top abstract with pins on the south and north edges and obstructions on M1 to M7
-Liberty  timing model of the top at SS (0.63 V, 100 C), TT and FF
-netlist  Verilog of the top and of ``chk_engine``, with the engines as instances
-SPEF     parasitics of the top and of each engine, at each corner
-SDC      constraints of the modes ``func`` and ``shift``
-PLL      the project's LEF, Liberty at three corners and behavioural model of ``chk_pll``
-=======  ================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
 
-The Liberty and every figure that rests on the SRAM macros are estimates,
-because the kit models the macros at the typical corner only. Flat timing of
-the two levels with extracted parasitics is a separate run, and its report
-comes with the views.
+   * - View
+     - Files
+     - Use
+   * - layout database
+     - ``LEVEL.odb``
+     - routed database of the layout tool, for an ECO or a rerun of a step
+   * - DEF
+     - ``LEVEL.def``
+     - routed layout for any other tool, with the engines and macros as
+       abstracts
+   * - GDS
+     - ``LEVEL.gds``
+     - mask layout. The top's GDS holds the engines' GDS and the standard
+       cells. The SRAMs and the PLL are empty cells, filled from their own
+       GDS at the chip level
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract for chip floorplanning and routing, with the pins and the
+       obstructions of every used layer
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model for chip timing. Each corner is written in a session of
+       its own, from constraints without driving cells, with the insertion
+       delay of the block's tree (``max_clock_tree_path``)
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - routed netlist without fill, tap and decap cells for simulation and
+       flat timing, and with supply pins and every cell for LVS
+   * - SPEF
+     - ``LEVEL.spef``
+     - extracted parasitics. The kit has one set of extraction rules, so one
+       file serves the SS, TT and FF corners
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, resolved (section 8.2)
+   * - PLL
+     - ``chk_pll.lef``, ``chk_pll_ss.lib``, ``chk_pll_tt.lib``,
+       ``chk_pll_ff.lib``, ``chk_pll_model.sv``
+     - the project's abstract, timing views and behavioural model of the PLL,
+       written from its data sheet
+   * - timing
+     - ``timing/flat_MODE_CORNER.rpt``, ``timing/flat_summary.rpt``,
+       ``timing/budgets.rpt``
+     - flat timing of both levels in both modes at the slow and fast corners,
+       and the engine's port budgets against it
+   * - checks
+     - ``checks/LEVEL_MODE.rpt``, ``kepel_chk/pll_halo.rpt``
+     - the stand-alone reading of each SDC, and the PLL halo check
+   * - manifest
+     - ``MANIFEST``
+     - every view with its path, size and SHA-256, the commit and whether
+       the checkout differed from it, and the build folder of the layouts
+
+The Liberty views and every figure that rests on the SRAM macros are
+estimates, because the kit models the macros at the typical corner only.
 
 3. Clocks
 =========
 
-The integrator provides two clocks, listed below. The core clock is made
-inside by the PLL.
+The block takes two clocks, listed below. The core clock (709.2 ps in
+``func``) is made inside by the PLL from ``ref_clk``.
 
-=======  =======  =======  ========================================================
-Clock    func     shift    Requirement
-=======  =======  =======  ========================================================
-fab_clk  1.0 GHz  100 MHz  from the fabric bridge, 30 ps setup uncertainty budgeted
-ref_clk  100 MHz  100 MHz  PLL reference, register port, reset sequencing
-=======  =======  =======  ========================================================
+=======  =====  =======  =======  =================  ================
+Clock    Edge   func     shift    Setup uncertainty  Insertion, SS/FF
+=======  =====  =======  =======  =================  ================
+fab_clk  south  1.0 GHz  100 MHz  30 ps              348.0 / 221.7 ps
+ref_clk  north  100 MHz  100 MHz  25 ps              310.4 / 195.4 ps
+=======  =====  =======  =======  =================  ================
 
-The clocks are asynchronous to each other. The south ports have 450 ps of the
-fabric cycle outside the block (400 ps for ``in_ready``, ``out_ready`` and
-``dsc_ready``), and the register port 5 ns of the reference cycle. Hold is
-checked with 8 ps of uncertainty.
+The clocks are asynchronous to each other. Hold is checked with 8 ps of
+uncertainty. The insertion delay is the mean arrival at the block's own
+registers in run T15, which the port budgets of section 8.1 count from. The
+core clock in shift is ``ref_clk`` through the PLL bypass. The duty cycle and
+jitter that the chip supplies on ``fab_clk`` and ``ref_clk`` must be filled
+in by the integrator, and must fit within the uncertainties above.
 
 4. Resets and start-up
 ======================
 
+4.1 Resets
+----------
+
 The block has three reset ports, ``core_rst_n``, ``fab_rst_n`` and
 ``ref_rst_n``, each active low, asserted asynchronously and released through a
-synchronizer in its own domain. Each must be held low for at least 100 ns, and
-``ref_clk`` and ``fab_clk`` must run when the resets are released. The
-release order is free. At power-up ``test_mode`` and ``scan_en`` must be 0
-before any reset is released.
+two-flop synchronizer in every domain that it clears. Each must be held low
+for at least 100 ns (10 reference cycles), which the Kepel-CHK specification
+derives in section 6.3. ``ref_clk`` and ``fab_clk`` must run while a reset is
+released. The resets may be asserted and released in any order, alone or
+together. The effect of each reset alone at the ports is given in the
+interface specification, section 8.
 
-After the release the block runs the PLL sequence on the reference clock,
-locks the PLL at 1.41 GHz, loads the default mask pair into the core and then
-raises ``in_ready``. With the PLL model this takes about 200 reference cycles
-(2 us), set by the PLL's lock time.
+A register reset alone runs the PLL sequence below, which holds the core in
+reset, so it also empties the data path. A core reset from any source loses
+every object that lies wholly inside the block at that moment without a
+descriptor or a count, so the fabric bridge must treat every object that it
+sent and did not see closed at the output as lost. ``DROP_COUNT`` and
+``ABORT_COUNT`` live in the fabric domain and only ``fab_rst_n`` clears them.
 
-A reset of one domain alone may be applied in operation, with the effects
-given in the Kepel-CHK interface specification, section 8. Note that a
-register reset alone always runs the PLL sequence, which holds the core in
-reset, so it also empties the data path as a core reset does. A core reset,
-from any source, loses every object that lies wholly inside the block at that
-moment without a descriptor or a count, so the fabric bridge must treat every
-object that it sent and did not see closed at the output as lost.
-``DROP_COUNT`` and ``ABORT_COUNT`` live in the fabric domain and only
-``fab_rst_n`` clears them.
+4.2 Start-up and divider sequence
+---------------------------------
+
+At power-up ``test_mode`` and ``scan_en`` must be 0 before any reset is
+released. After ``ref_rst_n`` rises the block runs the PLL sequence with the
+default divider, in the steps below, and every later write to ``PLL_CTRL``
+that changes ``DIV`` or ``BYPASS`` runs it again.
+
+====  ===============================================================  ========================================
+Step  Action                                                           Length
+====  ===============================================================  ========================================
+1     core reset asserted, ``STATUS`` bit 4 set, ``in_ready`` low      1 reference cycle
+2     ``DIV`` (141 after reset) and ``BYPASS`` (0) applied to the PLL  at the end of step 1
+3     settling                                                         64 reference cycles
+4     wait for ``LOCK``, skipped in bypass                             the PLL's lock time
+5     core reset released, mask pair loaded into the core              a few reference cycles
+6     ``in_ready`` rises                                               after the load
+====  ===============================================================  ========================================
+
+With the PLL model, which locks 200 reference cycles after step 2, the
+block is ready about 2 us after ``ref_rst_n`` rises. The lock time of the
+real PLL must be filled in by the integrator from its data sheet. A loss of
+``LOCK`` while running asserts the core reset and restarts the settling.
+Software should change ``PLL_CTRL`` only while no object is in flight.
 
 5. Supplies and bumps
 =====================
 
 The supplies are listed below.
 
-======  =====  ========================================================================
-Supply  Value  Connection
-======  =====  ========================================================================
-VDD     0.7 V  bumps with 16 um pads on a 40 um grid over the die, alternating with VSS
-VSS     0 V    the same bump grid, shared with the PLL
-VDDPLL  0.7 V  one bump of its own beside the PLL, south of its halo, 4 mA
-======  =====  ========================================================================
+======  =======  =================================================================
+Supply  Nominal  Connection
+======  =======  =================================================================
+VDD     0.7 V    bumps with 16 um pads on a 40 um grid over the die, alternating with VSS
+VSS     0 V      the same grid, and the PLL's ground pin
+VDDPLL  0.7 V    one bump of its own south of the PLL halo, 4 mA
+======  =======  =================================================================
 
-Each bump is joined to every M7 strap under its pad. The block's static drop
-budget is 2% at the top and 1% in each engine, which makes up the 3% of the
-package-to-cell limit on VDD and VSS. ``VDDPLL`` is held to 2% from its bump to
-the PLL pins. The drop in the package and bumps is outside these shares.
+The grid has 15 columns and 9 rows of pads, 135 in all, with the first pad
+centred at (20, 20) um from the die's lower left corner. A pad is VDD where
+its row and column numbers add up to an even number and VSS otherwise. Each
+pad is joined to every M7 strap of its rail under its footprint. The block's
+static drop budget is 2% at the top and 1% in each engine, which make up the
+3% of the specification on VDD and VSS. ``VDDPLL`` is held to 2% from its bump
+to the PLL pins. The drop in the package and the bumps is outside these
+shares and must be budgeted by the integrator.
+
+In run T15 ``VDDPLL`` runs as one M5 wire from a landing at x = 302.256 to
+303.240 um, y = 338.2 to 340.2 um, 16 um south of the halo, up to the PLL's
+pin. The PLL supply straps are being redesigned (wider, on several layers,
+with the bump over the PLL or its halo), so the position of the ``VDDPLL``
+bump must be taken from the next routed run and is left for the integrator
+to fill in here. The hand-off LEF gives every M7 strap of the grid as a pin
+of ``VDD`` or ``VSS``, and ``VDDPLL`` as its M5 landing, which lies under
+the M7 straps.
 
 6. Pins
 =======
 
-The south edge follows the fabric bridge's order, west to east: for each byte
-``k`` from 0 to 63, ``in_data[8k+7:8k]``, ``out_data[8k+7:8k]`` and
-``out_cut[k]``, then the stream controls, the descriptor port, ``fab_clk`` and
-``fab_rst_n`` (1,225 pins). The bridge must keep the same order on its north
-edge. The north edge carries 182 pins. Each engine's 16 scan pins stand over
-the end of that engine which holds its own scan ports. Between the first two
-groups lie, west to east, ``test_mode``, ``scan_en``, the top's chains 32 to
-40, the register port, ``core_rst_n``, ``ref_rst_n`` and ``ref_clk``, and the
-top's chains 41 to 50 lie between the last two. The PLL and its 10 um halo
-sit at the north edge in the centre column, and no top-level wire or cell may
-enter the halo on M1 to M7.
+The block has 1,225 pins on the south edge (M5) and 182 on the north edge
+(M7), and no signal pin on the east and west edges. The south edge follows
+the fabric bridge's order, west to east: for each byte ``k`` from 0 to 63,
+``in_data[8k+7:8k]``, ``out_data[8k+7:8k]`` and ``out_cut[k]``, then the
+stream controls, the descriptor port, ``fab_clk`` and ``fab_rst_n``, from
+x = 2.268 um to 628.476 um. The bridge must keep the same order on its north
+edge. The north pins stand in the groups below, west to east. Each engine's
+16 scan pins stand over the end of that engine which holds its own scan
+ports.
 
-7. Scan
+=====================================================================  ===============
+Group                                                                  x (um)
+=====================================================================  ===============
+chains 0 to 7 (``u_engine0``)                                          3.5 to 41.0
+``test_mode``, ``scan_en``, chains 32 to 40                            46.8 to 66.3
+``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``, ``reg_wdata``,  67.3 to 143.4
+``reg_rdata``
+``core_rst_n``, ``ref_rst_n``, ``ref_clk``                             144.5 to 146.5
+chains 8 to 15 (``u_engine1``)                                         151.3 to 188.8
+chains 16 to 23 (``u_engine2``)                                        441.6 to 479.0
+chains 41 to 50                                                        497.6 to 582.2
+chains 24 to 31 (``u_engine3``)                                        589.7 to 627.2
+=====================================================================  ===============
+
+Each chain has its ``scan_in`` pin west of its ``scan_out`` pin.
+
+7. PLL and halo
+===============
+
+The PLL (``u_clkrst.u_pll``, 30 x 30 um, pins on its south side) sits at the
+north edge of the centre column, at x = 300.24 to 330.24 um and y = 364.2 to
+394.2 um. A halo of 10 um around it, up to the die edge on the north, holds no
+cell, and on M1 to M7 no shape of any net but those on the PLL's own pins
+(``REF``, ``CLKOUT``, ``LOCK``, ``BYPASS``, ``DIV[7:0]``) and its supplies
+(``VDDPLL``, ``VSS``). The PLL's signal wires enter the halo on M5 through
+openings in front of each pin.
+
+``make pll-halo`` lists, by net, every wire, via, special wire and pin shape
+on M1 to M7 that meets the halo or the PLL, and every instance there, and
+fails on a net that is not on a PLL pin and on any instance. It accepts any
+shape of ``VDDPLL`` and of the PLL's pin nets, so that redesigned supply
+straps pass. On run T15 it finds the 14 nets of the PLL's pins and nothing
+else. A scratch copy of the DEF with one signal wire of another net added
+across the halo failed it, as did one with a ``VDD`` strap and a cell
+placed in the halo.
+
+Note that ``VSS`` is one of the PLL's own nets, so a core ``VSS`` strap in the
+halo passes the check. The check reports every net that it finds, so such a
+strap shows in the list.
+
+.. figure:: images/kepel_chk_T15_pll_halo.png
+   :width: 350
+   :alt: PLL and halo of run T15, signal routing shown
+
+   PLL and halo of run T15, signal routing shown and supply straps hidden.
+   The PLL is white, the halo obstructions purple.
+
+8. Timing and budgets
+=====================
+
+8.1 Port budgets
+----------------
+
+The budgets are the parts of the period used outside the block, counted
+from the mean clock arrival at the block's registers. They are listed below.
+
+==========================================  ===========  ================================
+Ports                                       Clock        Outside the block
+==========================================  ===========  ================================
+south inputs and outputs                    fab_clk      450 ps
+``in_ready``, ``out_ready``, ``dsc_ready``  fab_clk      400 ps
+register port                               ref_clk      5 ns
+scan inputs and outputs, shift              their chain  3 ns
+scan outputs, func                          their chain  10 ps, not sampled outside
+==========================================  ===========  ================================
+
+Every minimum input and output delay is 0. The reset ports have no input
+delay. Their path to the synchronizers is bounded by a maximum delay of
+709 ps without clock latency, and their removal is not checked. Every
+crossing between the clocks is bounded the same way, with its hold check
+dropped.
+
+8.2 Hand-off constraints
+------------------------
+
+The committed constraints take the port budgets from the mean clock
+arrival through a helper of the sign-off installation. The hand-off SDC of
+each mode is written after the constraints are read with that mode on the
+routed database with the tree built, so it names each budget's reference
+pin and needs no helper. Each one is then read in a fresh session in which
+sourcing the helper stops the session, and ``check_setup`` and the worst
+slack must equal those of the committed constraints. On runs T15 and E6
+both levels pass in both modes. ``check_setup`` on the top lists only the
+three reset ports without input delay and the unread address bits
+``reg_addr[1:0]``, as it does with the committed constraints, and on the
+engine it lists nothing. The SDC keeps the board drivers
+(``BUFx2_ASAP7_75t_R`` on every input) and loads (5 fF on every output).
+
+8.3 Partition budgets
+---------------------
+
+The engine's ports are registered inside the partition and meet a register
+of the top on the same core clock edge, so the core period is shared between
+the levels. The outside shares of the specification, section 11.2, are
+listed below with the 709.2 ps period.
+
+==================================  =============
+Engine ports                        Outside share
+==================================  =============
+``seg_`` inputs, ``cmt_`` inputs    60%, 425.5 ps
+``lst_`` outputs                    60%, 425.5 ps
+``seg_release``, ``seg_left``       60%, 425.5 ps
+``rst_n``                           40%, 283.7 ps
+``scan_in``, ``scan_out``           60%
+==================================  =============
+
+``timing/budgets.rpt`` sets each share against the delay outside the engine
+in the flat run, which links the routed top with the four routed engines and
+both levels' SPEF, one session per mode and corner. The slow corner of the
+functional mode gave the figures below on runs T15 and E6, for the worst pin
+of each group over the four engines.
+
+==================================  ======  =======  =======  ===========
+Engine ports                        Share   Outside  Margin   Flat setup
+==================================  ======  =======  =======  ===========
+``seg_`` inputs                     425.5   470.0    -44.5    40.6
+``cmt_`` inputs                     425.5   417.6    7.9      113.4
+``lst_`` outputs                    425.5   479.0    -53.5    37.6
+``seg_release``, ``seg_left``       425.5   523.3    -97.8    6.9
+``rst_n``                           283.7   312.3    -28.6    59.0
+``scan_out``                        425.5   493.0    -67.5    16.7
+==================================  ======  =======  =======  ===========
+
+All figures are in ps. Every group is within its share at the fast corner
+and in the shift mode. At the slow corner five groups take more than their
+share outside the engine, and the paths still meet the period because the
+engine's side of each path leaves more than its own share unused. The flat
+setup slack is that of the worst path through the group. An engine rebuilt
+to use its whole inside share would fail these paths, so the shares or the
+top's paths must change before the budgets hold.
+
+Flat timing (``timing/flat_summary.rpt``) met every path in both modes at
+both corners. The worst setup slack was 2.1 ps and the worst hold slack
+5.7 ps, both in the functional mode, and the PLL's ``DIV`` and ``BYPASS`` met
+their 80 ps setup and 40 ps hold to ``REF`` with 21.0 ps of hold to spare at
+the fast corner.
+
+9. Scan
 =======
 
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
-bypass the PLL, so every chain runs on the reference clock. The 51 chains map
-to the ports as below. Each chain holds flops of one clock domain only, and
-needs no lockup latch. The flop counts are those of the routed run T15.
+bypass the PLL, so every chain runs on the reference clock. The 51 chains
+map to the ports as below. Each chain holds flops of one clock domain only
+and needs no lockup latch. The flop counts are those of run T15.
 
 ========  ===============================================================  ==============================
 Chains    Flops                                                            Flops a chain
@@ -129,13 +372,44 @@ Chains    Flops                                                            Flops
 50        the top's reference-domain flops                                 321
 ========  ===============================================================  ==============================
 
-Every chain is within the limit of 1,500 flops. The resets must be applied
-after ``test_mode`` falls.
+``test_mode`` may change only while all three resets are asserted, and the
+resets must stay asserted for at least their minimum length after it falls.
 
-8. State
-========
+10. Known limits
+================
 
 The block is not signed off. Each open item stands in the project's pending
 list with its figure and cause, and the README gives the targets against the
-latest measured results. Views handed over before sign-off come from the best
-routed database and carry its open items.
+latest results. The items that concern integration are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - static IR drop
+     - 7.2% on VDD, 7.4% on VSS and 7.0% on ``VDDPLL`` in run T15, against
+       2% for each at the top. The PLL supply straps are being redesigned
+   * - partition budgets
+     - at the slow corner the top takes more than the outside share on five
+       engine port groups (section 8.3)
+   * - plain channels
+     - the strips beside the PLL in the centre column are 15.0 um wide,
+       over the 12 um limit
+   * - top Liberty
+     - the timing model leaves out exceptions given with ``-through`` or
+       ``-to``, so it may be tighter than the block on those paths
+   * - SRAM timing
+     - typical-only models, derated by 10%. Every figure that rests on them
+       is an estimate
+   * - small objects
+     - objects of 64 bytes reach about 16 bytes per core cycle, against the
+       target of 36 for objects of 256 bytes and more
+   * - objects lost on a core reset
+     - an object wholly inside the block at a core reset leaves no trace at
+       the ports (section 4.1)
+
+The integrator must fill in the ``VDDPLL`` bump position (section 5), the
+package and bump drop, the clock quality at the ports (section 3) and the
+PLL's lock time (section 4.2).
