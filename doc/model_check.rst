@@ -11,14 +11,18 @@ before the commit RTL was written. Two models cover it. The message model
 follows every message between the dispatch, the engines, the commit unit and
 the emit unit, at the smallest size at which requests collide. The cycle
 model follows the commit pipeline clock by clock, with its tables, the list
-input registers, the ``cmt_`` flops and the engine's input flop. Both are
-checked by the Murphi model checker (``make model``), and both are outside CI.
+input registers, the cut FIFO and its input stage, the ``cmt_`` flops and
+the engine's input flop. Both are checked by the Murphi model checker
+(``make model``), and both are outside CI. They were run again after the
+commit unit was rebuilt, and the changes that this needed are given in
+section 3.2.
 
 Every model run must end with ``No error found`` and every cover hit. A
 cover that is never hit, a time-out, a crash or a missing tool fails the
 run. Idle fields (a free slot, an empty list buffer, a popped table entry,
 an empty ring beat) are undefined, so that states differing only in dead
-data are stored once.
+data are stored once. Segment ids are renumbered from the oldest segment
+in flight whenever a segment leaves, for the same reason.
 
 2. Message model
 ================
@@ -28,7 +32,8 @@ data are stored once.
 
 The model holds two engines of two slots, the dispatch with its least-work
 choice, an emission ring counted in beats, the segment table, one list
-buffer for each engine, and a cut FIFO that holds the cuts of one segment.
+buffer for each engine, and a cut FIFO that holds the end entries of two
+segments and marks whether the head segment's walk has pushed a cut.
 Segments are one or two beats long, so a younger slot can be filled while
 the older awaits its decision. Each message is checked against the state of
 its receiver, and a message that the receiver does not expect is an error.
@@ -58,8 +63,13 @@ to its end. It lists only its oldest undecided segment, and only while it
 holds the list credit. A refusal pre-empts the younger slot, whose hashing
 starts again. The commit unit decides the table head once its list is
 complete. It may refuse only a first list of a segment that continues an
-object, and it returns the credit after the walk of the list ends. The emit
-unit sends a ring beat once the end entry of its segment is in the cut FIFO.
+object, and it returns the credit after the walk of the list ends. A walk,
+accepted or refused, may push true cuts of its segment ahead of the end
+entry. The emit unit sends every beat of a segment once the end entry is in
+the cut FIFO, and every beat but the last as soon as the walk has pushed a
+cut. This is the emission unit's rule that a beat leaves once a later cut
+of its segment is known, so the first beat of a refused segment can leave
+the ring before the re-run.
 
 2.2 Sizes
 ---------
@@ -74,8 +84,8 @@ slots per engine         2        as in the design
 ring                     3 beats  a two-beat segment fits behind a one-beat older one
 segment length           1, 2     a younger slot can wait on the ring mid-segment
 segment table            4        engines times slots
-cut FIFO                 1 seg    the smallest that holds one segment's cuts
-segment ids              0..3     counted modulo 4
+cut FIFO                 2 segs   an ended segment can wait behind one being sent
+segment ids              0..3     counted modulo 4 from the oldest in flight
 =======================  =======  =====================================================
 
 Segment ids exist only in the model, where they check ownership and order.
@@ -113,31 +123,112 @@ refusal while the younger slot waits on a full ring  cover      the refusal case
 The cycle model has one rule, the clock, and takes a new set of inputs in
 every cycle: a table push from the dispatch (engine and object start), one
 list event of one engine (first entry, end entry, or end entry with
-overflow), ``cut_ready``, and whether the current walk step meets a listed
-cut. Every register is updated from the values of the previous cycle. The
-model holds the list input registers, the list buffers (empty, filling,
-complete), the segment table, the walk state, the decision register, the
-``cmt_`` flops, the engine's input flops, ``seg_release`` with its register
-stage to the dispatch, and the cut FIFO, counted in entries. It has only the
-stalls that the design has: the dispatch stops while ``tab_full`` is
-asserted, a walk step waits on a full cut FIFO after the decision, and a
-turn waits until the cut FIFO has four free entries (section 5).
+overflow), ``cut_ready``, and the result of the current walk step. Every
+register is updated from the values of the previous cycle. The model holds
+the list input registers, the list buffers (empty, filling, complete), the
+segment table, the walk state, the decision register, the ``cmt_`` flops,
+the engine's input flops with its list credit, ``seg_release`` with its
+register stage to the dispatch, and the cut FIFO with its input stage,
+counted in entries. It has only the stalls that the design has: the
+dispatch stops while ``tab_full`` is asserted, a walk step waits on a full
+cut FIFO after the decision, and a turn waits until the cut FIFO has four
+free entries (section 5).
 
-The walk states follow the RTL. The turn edge loads the walk. An overflowed
-list then takes up to four decision steps, each pushing one cut, and is
-accepted at the step that meets a listed cut or refused after the fourth. A
-list that did not overflow is accepted at the turn and walks until it meets
-a listed cut. The read-out pushes the engine's remaining cuts, and the end
-entry, ``cmt_free`` and the table pop follow in one cycle.
+The walk states follow ``chk_commit``. The turn edge loads the walk. An
+overflowed list then takes up to four decision steps. A step that finds a
+true cut pushes it, and the list is accepted at the step whose cut is a
+listed cut and refused after the fourth. A step that finds no true cut in
+the rest of the segment accepts the list and ends the walk, and a step that
+needs hits past the end of the overflowed list refuses it at once. A list
+that did not overflow is accepted at the turn and walks until it meets a
+listed cut or finds no further cut. The read-out pushes the engine's
+remaining cuts, and the end entry, ``cmt_free`` and the table pop follow in
+one cycle. The step results are listed below.
 
-The commit unit was later rebuilt for area and timing, with one walker behind
-a 4:1 select and list buffers of 64 hits and 17 cuts (Kepel-CHK
-specification, section 4.4). Its cycles are unchanged. In a unit testbench
-the rebuilt unit and the model-checked one were driven with the same inputs
-and compared at every output in every cycle, over 40 runs with 210
-refusals, and no output differed. The models were not run again.
+==========  ============================================  ====================================
+Result      Meaning                                       Walk states that can give it
+==========  ============================================  ====================================
+LISTED      a true cut is found and it is a listed cut    decision step, walk, read-out
+UNLISTED    a true cut is found that is not listed        decision step, walk
+NO_CUT      no true cut in the rest of the segment        decision step, walk, read-out (end)
+UNKNOWN     the cut depends on hits the list left out     decision step
+==========  ============================================  ====================================
 
-3.2 Sizes
+3.2 Agreement with the RTL
+--------------------------
+
+The commit unit was rebuilt for area and timing after the models were
+first run, with one walker behind a 4:1 select and list buffers of 64 hits
+and 17 cuts (Kepel-CHK specification, section 4.4). The cycle model was
+compared with ``chk_commit``, ``chk_commit_list``, ``chk_commit_step`` and
+``chk_commit_fifo``, and with the engine, dispatch and emission logic on
+their ports, register by register. The table below gives each point that
+was checked, and whether the model had to change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Point
+     - RTL
+     - Model
+   * - list path
+     - engine output flop, commit input flop, list buffer count and done flag
+     - unchanged, three registers
+   * - turn
+     - idle walk, table not empty, head list done, four free cut entries
+       counting the input stage
+     - space now counts the input stage
+   * - walk copy
+     - select and walk copy registered every cycle, so the turn edge loads
+       the walk and the first step runs in the next cycle
+     - unchanged
+   * - decision steps
+     - a step with no true cut accepts and ends the walk, a step that needs
+       left-out hits refuses at once, the fourth unlisted cut refuses
+     - the first two outcomes were added
+   * - walk after the decision
+     - ends at once when no true cut is left, without a push
+     - added
+   * - cut FIFO
+     - cuts pass one register stage before the FIFO, and a cut can leave
+       two cycles after its push at the earliest
+     - input stage added, the FIFO pops only entries past the stage
+   * - decision and credit flops
+     - ``cmt_accept`` one cycle after the decision, ``cmt_rerun`` and
+       ``cmt_free`` together from the refusal cycle, ``cmt_free`` from the
+       end entry cycle, list buffer cleared in the same cycle
+     - unchanged
+   * - engine credit
+     - ``cmt_*`` input flops, one credit after reset, no entry sent without
+       it or while a decision is awaited
+     - unchanged
+   * - slot release
+     - engine flop, one top register stage, dispatch slot count
+     - unchanged, three cycles
+   * - table push
+     - at most every other cycle, stopped by ``tab_full`` one cycle old
+     - a push in any cycle with a free entry, which includes every RTL order
+   * - emission side
+     - two-entry cut window with a registered ``cut_ready``, ring reads
+       from registered state, pair read registers, arrival and skid stages
+     - ``cut_ready`` is a free input in every cycle
+
+The message model was compared in the same way. Its dispatch, engine and
+commit rules still match the RTL, and its list credit is returned after
+the walk as ``cmt_free`` is. The emission unit releases a beat once a later
+cut of the segment is known, which the model did not allow before the end
+entry, so the rule of section 2.1 was added.
+
+The ring pair read registers lie between the ring macros and the egress.
+The ring space is returned when a read is issued, and the room flag only
+delays the next read while the output register, the skid entries and the
+two read stages hold four beats. They therefore change when the emission
+unit takes cuts, and not which cuts it takes or in what order. The message
+model lets the emit unit wait any number of steps, and the cycle model
+draws ``cut_ready`` freely, so both cover them without a change.
+
+3.3 Sizes
 ---------
 
 The sizes of the cycle model are given below.
@@ -147,13 +238,13 @@ Item                 Value  Reason
 ===================  =====  ======================================================
 engines              2      four ran past five minutes (section 4)
 segment table        4      engines times slots
-cut FIFO             5      four free entries at a turn, plus one held entry
+cut FIFO             5      four free entries at a turn, plus one, stage counted
 decision steps       4      as in the design
 round trip           7      cycles from the turn to the engine's input flop
 segment ids          0..4   renumbered every cycle from the last ended segment
 ===================  =====  ======================================================
 
-3.3 Properties
+3.4 Properties
 --------------
 
 The properties of the cycle model are listed below.
@@ -166,13 +257,17 @@ one list credit per engine                          invariant  ``cmt_free`` and 
 list entry into a busy list buffer                  receiver   list buffer ownership
 accept or re-run for a segment not listed           receiver   ownership of the decision
 cut entry out of segment order                      receiver   order
-cut FIFO overrun, table push while ``tab_full``     receiver   table and FIFO sizes
+cut push with no space, cut FIFO overrun            receiver   FIFO size with its input stage
+cut FIFO full during a decision walk                receiver   the turn's space rule (finding F2)
+table push while ``tab_full``                       receiver   table size
 segment for an engine with no free slot             receiver   slot ownership with a late release
 the walk returns to idle                            liveness   a stuck walk
 decision reaches the engine at the seventh cycle    cover      the bound is reached, not only kept
 table full                                          cover      the stall is reached
 cut FIFO full while a walk waits                    cover      the stall is reached
 refusal                                             cover      a refusal is reached
+decision step refuses before the fourth step        cover      a refusal on left-out hits
+decision walk accepted with no further cut          cover      an accept that ends the walk at once
 ==================================================  =========  ===========================================
 
 4. Limits of the models
@@ -192,6 +287,21 @@ The models leave out the following, each for the reason given.
   more orders than the hardware has. It does not model the register stages
   of the dispatch bus or of ``seg_release``, and its dispatch sees each
   engine's work without delay, which affects only the choice of engine.
+  Its cut FIFO holds the end entries of two segments, against 32 entries
+  in the design, so at most two ended segments wait for the emit unit.
+  The first cut that a walk pushes stands for all of them, because only
+  the first releases beats.
+- The cycle model's dispatch may push into the table in any cycle with a
+  free entry, and its engines may start a list in any cycle after their
+  segment was pushed. The design pushes at most every other cycle and
+  sends the first list entry 14 cycles after the first beat at the
+  earliest. Both cover every order that the design has, and more.
+- The read path of the emission unit is not modelled. The cycle model
+  draws ``cut_ready`` freely in every cycle, and the message model lets the
+  emit unit wait. The two-entry cut window, the room flag and the ring
+  pair read registers are therefore covered but not checked themselves.
+  The testbench's ``backpressure`` and ``refusal`` runs and the emission
+  unit's own assertions check them.
 - Resets are not modelled. The core reset clears every agent at once. The
   testbench's ``resets`` run applies each reset in mid-traffic.
 - The cycle model checks progress only as a return of the walk to idle.
@@ -242,6 +352,19 @@ Writing the models also needed the decisions below.
   ``cmt_free`` and ``cmt_accept`` can as well when the walk ends at once.
 - A refused walk keeps the cuts it established. They are in the cut FIFO
   already, and the re-run starts after the last of them.
+- Because of those cuts, every beat of a refused segment but its last can
+  leave the ring before the re-run. The pre-emption is still needed,
+  because the last beat always waits for the end entry.
+
+The run on the rebuilt commit unit found no counterexample. Two of the
+checks that it changed were seen to fail on a bad input. With the turn's
+space rule made to ignore the cut FIFO's input stage, the cycle model
+reports a cut FIFO full during a decision walk after 14 cycles: a turn with
+one entry in the FIFO and one in the stage, then four steps with unlisted
+cuts. With the younger slot hashed to its end before a re-run, the message
+model still deadlocks after 12 steps with the early beat release in
+place. The refused segment there is one beat long, so its beat must wait
+for the end entry whatever cuts the walk placed.
 
 6. Testbench cases
 ==================
@@ -322,13 +445,32 @@ deadlocks.
 ==========
 
 ``make model`` builds each model with the Murphi model checker, compiles it
-with ``-O2 -mcx16`` and runs it with a limit of five minutes. The log of each run
-is kept in ``build/model``. The figures below were measured with four
-threads.
+with ``-O2 -mcx16`` and runs it on one thread with a limit of five minutes.
+The log of each run is kept in ``build/model``, or in the folder given as
+``MODEL_BUILD``. The figures below come from the run on the rebuilt commit
+unit.
 
 =============  ==========  ==============  ========
 Model          States      Rules fired     Run time
 =============  ==========  ==============  ========
-commit_msg     4,618,784   18,733,568      139 s
-commit_pipe    702,750     8,978,472       134 s
+commit_msg     1,947,232   8,476,304       142 s
+commit_pipe    726,848     6,074,009       225 s
 =============  ==========  ==============  ========
+
+The models as they stood before this run are compared below, also on one
+thread. The message model then ran past the limit. Its ids are now
+renumbered from the oldest segment in flight, which stores each state once
+for all four offsets and left every check in place, and this made room for
+the early beat release and a cut FIFO of two segments. The cycle model's
+input stage and step results added states. Its rules that change nothing
+(a walk result that the walk state cannot give, ``cut_ready`` on an empty
+FIFO) were left out, and states are kept unpacked, so it stays inside the
+limit without a smaller size. A second run of the revised cycle model on
+the same machine took 208 s.
+
+=============  ============================  ============================
+Model          Before, one thread            This run
+=============  ============================  ============================
+commit_msg     4,618,784 states in 313 s     1,947,232 states in 142 s
+commit_pipe    702,750 states in 261 s       726,848 states in 225 s
+=============  ============================  ============================

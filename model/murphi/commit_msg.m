@@ -10,7 +10,7 @@ const
   ENGINES    : 2;
   RING_BEATS : 3;
   TABLE_SIZE : 4;
-  CUT_SEGS   : 1;
+  CUT_SEGS   : 2;
   IDS        : 4;
 
 type
@@ -95,6 +95,7 @@ var
   phase       : phase_t;
   cut         : array [0..CUT_SEGS-1] of id_t;
   cut_count   : 0..CUT_SEGS;
+  head_cut    : boolean;
 
 -- ----------------------------------------------------------------------
 -- Helpers
@@ -228,6 +229,47 @@ begin
   return 2;
 end;
 
+-- Ids are renumbered from the oldest segment in flight whenever a
+-- segment leaves, so states that differ only in that offset are stored
+-- once. Every id in flight lies at or after emit_next, which stays 0.
+procedure rebase();
+begin
+  for e : engine_t do
+    for s : slot_t do
+      if engine[e].slot[s].used then
+        engine[e].slot[s].id := (engine[e].slot[s].id + IDS - 1) % IDS;
+      end;
+    end;
+    for k : 0..1 do
+      if k < commands[e] then
+        command[e][k].id := (command[e][k].id + IDS - 1) % IDS;
+      end;
+    end;
+    if list[e].full then
+      list[e].id := (list[e].id + IDS - 1) % IDS;
+    end;
+  end;
+  for k : 0..TABLE_SIZE-1 do
+    if k < table_count then
+      table[k].id := (table[k].id + IDS - 1) % IDS;
+    end;
+  end;
+  for k : 0..RING_BEATS-1 do
+    if k < ring_count then
+      ring[k].id := (ring[k].id + IDS - 1) % IDS;
+    end;
+  end;
+  for k : 0..CUT_SEGS-1 do
+    if k < cut_count then
+      cut[k] := (cut[k] + IDS - 1) % IDS;
+    end;
+  end;
+  if busy then
+    cur_id := (cur_id + IDS - 1) % IDS;
+  end;
+  next_id := (next_id + IDS - 1) % IDS;
+end;
+
 -- ----------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------
@@ -260,6 +302,7 @@ begin
   phase := IDLE;
   undefine cut;
   cut_count := 0;
+  head_cut := false;
 end;
 
 -- ----------------------------------------------------------------------
@@ -488,6 +531,16 @@ begin
   undefine table[TABLE_SIZE-1];
   table_count := table_count - 1;
   phase := IDLE;
+  head_cut := false;
+end;
+
+-- A walk, refused or accepted, may push true cuts ahead of its end
+-- entry. The emit unit needs only the first of them.
+rule "commit pushes a walked cut"
+  phase != IDLE & !head_cut
+==>
+begin
+  head_cut := true;
 end;
 
 rule "commit ends refused walk"
@@ -509,7 +562,9 @@ rule "emit sends a beat"
   ring_count > 0 & cut_count > 0
 ==>
 var i : 0..CUT_SEGS;
+var last : boolean;
 begin
+  last := ring[0].last;
   if cut[0] != ring[0].id then
     error "cut entries of another segment at the ring head";
   end;
@@ -518,13 +573,33 @@ begin
   end;
   if ring[0].last then
     i := 0;
-    while i + 1 < CUT_SEGS do
+    while i + 1 < cut_count do
       cut[i] := cut[i+1];
       i := i + 1;
     end;
-    undefine cut[CUT_SEGS-1];
+    undefine cut[cut_count-1];
     cut_count := cut_count - 1;
-    emit_next := (emit_next + 1) % IDS;
+  end;
+  for i : 0..RING_BEATS-2 do
+    ring[i] := ring[i+1];
+  end;
+  undefine ring[RING_BEATS-1];
+  ring_count := ring_count - 1;
+  if last then
+    rebase();
+  end;
+end;
+
+-- A cut of the head segment that is not its end entry releases every
+-- beat of the segment but its last. The segment is then the table head,
+-- because every older segment has left the ring.
+rule "emit sends a beat ahead of the end entry"
+  ring_count > 0 & !ring[0].last & head_cut & cut_count = 0
+  & table_count > 0 & table[0].id = ring[0].id
+==>
+begin
+  if ring[0].id != emit_next then
+    error "segment emitted out of order";
   end;
   for i : 0..RING_BEATS-2 do
     ring[i] := ring[i+1];

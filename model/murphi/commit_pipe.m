@@ -21,6 +21,7 @@ type
   list_in_t : enum { NO_ENTRY, ENTRY, END_ENTRY, END_OVERFLOW };
   buffer_t  : enum { EMPTY, FILLING, COMPLETE };
   walk_t    : enum { IDLE, STEP, WALK, READ, END_ACCEPT, END_REFUSE };
+  step_t    : enum { LISTED, UNLISTED, NO_CUT, UNKNOWN };
   command_t : enum { NO_COMMAND, ACCEPT, RERUN };
   listing_t : enum { QUIET, STREAMING, SENT };
 
@@ -70,7 +71,9 @@ type
     cmt_id     : array [engine_t] of id_t;
     cmt_free   : array [engine_t] of boolean;
 
-    -- cut FIFO, counted in entries, and the id of the last end entry
+    -- cut FIFO input stage and FIFO, counted in entries, and the id of
+    -- the last end entry
+    stage      : boolean;
     cuts       : 0..CUT_DEPTH;
     ended      : id_t;
   end;
@@ -99,16 +102,23 @@ begin
   return false;
 end;
 
--- every entry belongs to the segment after the one that ended last
-procedure push_cut(var n : state_r; i : id_t; ends : boolean);
+-- Entries enter the FIFO through a register stage, and the space of
+-- the FIFO counts the entry in that stage.
+function space(o : state_r) : 0..CUT_DEPTH;
 begin
-  if n.cuts = CUT_DEPTH then
-    error "cut FIFO overrun";
+  return CUT_DEPTH - o.cuts - (o.stage ? 1 : 0);
+end;
+
+-- every entry belongs to the segment after the one that ended last
+procedure push_cut(var n : state_r; o : state_r; i : id_t; ends : boolean);
+begin
+  if space(o) = 0 then
+    error "cut push with no space";
   end;
   if i != (n.ended + 1) % IDS then
     error "cut entry out of segment order";
   end;
-  n.cuts := n.cuts + 1;
+  n.stage := true;
   if ends then
     n.ended := i;
   end;
@@ -181,6 +191,7 @@ begin
   s.steps := 0;
   s.decision := NO_COMMAND;
   s.age := 0;
+  s.stage := false;
   s.cuts := 0;
   s.ended := IDS - 1;
 end;
@@ -193,13 +204,21 @@ end;
 -- event: 0 none, else engine (event-1)%ENGINES and list action
 --   (event-1)/ENGINES: first entry, end entry, end entry with overflow
 -- ready: cut_ready from the emit unit
--- hit: the walk step meets a listed cut, or a listed cut is left to read
+-- step: result of the walk step. LISTED and UNLISTED find a true cut
+--   that is or is not a listed cut (in the read-out, a listed cut is
+--   left to read), NO_CUT finds none in the rest of the segment, and
+--   UNKNOWN needs hits past the end of an overflowed list. Results that
+--   a walk state can not give, and cut_ready on an empty FIFO, are left
+--   out because they change nothing.
 
-ruleset push : 0..2*ENGINES; event : 0..3*ENGINES; ready : boolean; hit : boolean do
+ruleset push : 0..2*ENGINES; event : 0..3*ENGINES; ready : boolean; step : step_t do
   rule "clock"
-    (push = 0 | (s.count < TABLE_SIZE & s.held[(push-1)%ENGINES] < 2
-                 & !id_live(s, s.next_id)))
+    (step = LISTED | s.walk = STEP | (s.walk = WALK & step != UNKNOWN)
+     | (s.walk = READ & step = NO_CUT))
+    & (!ready | s.cuts > 0)
     & (event = 0 | list_allowed(s, (event-1)%ENGINES, (event-1)/ENGINES))
+    & (push = 0 | (s.count < TABLE_SIZE & s.held[(push-1)%ENGINES] < 2
+                   & !id_live(s, s.next_id)))
   ==>
   var o : state_r;
   var n : state_r;
@@ -337,10 +356,11 @@ ruleset push : 0..2*ENGINES; event : 0..3*ENGINES; ready : boolean; hit : boolea
     end;
 
     -- the turn edge copies the list into the walk and starts it
+    n.stage := false;
     switch o.walk
     case IDLE:
       if o.count > 0 & o.buffer[head.engine] = COMPLETE
-         & CUT_DEPTH - o.cuts >= TURN_SPACE then
+         & space(o) >= TURN_SPACE then
         n.select := head.engine;
         n.waiting := head.engine;
         n.age := 1;
@@ -356,11 +376,23 @@ ruleset push : 0..2*ENGINES; event : 0..3*ENGINES; ready : boolean; hit : boolea
         end;
       end;
 
+    -- A decision step never waits on the cut FIFO, because the turn
+    -- waited for space for all four.
     case STEP:
-      if o.cuts < CUT_DEPTH then
-        push_cut(n, head.id, false);
+      if space(o) = 0 then
+        error "cut FIFO full during a decision walk";
+      end;
+      switch step
+      case UNKNOWN:
+        n.decision := RERUN;
+        n.walk := END_REFUSE;
+      case NO_CUT:
+        n.decision := ACCEPT;
+        n.walk := END_ACCEPT;
+      else
+        push_cut(n, o, head.id, false);
         n.steps := o.steps + 1;
-        if hit then
+        if step = LISTED then
           n.decision := ACCEPT;
           n.walk := READ;
         elsif o.steps + 1 = STEPS then
@@ -370,23 +402,25 @@ ruleset push : 0..2*ENGINES; event : 0..3*ENGINES; ready : boolean; hit : boolea
       end;
 
     case WALK:
-      if o.cuts < CUT_DEPTH then
-        push_cut(n, head.id, false);
-        if hit then
+      if step = NO_CUT then
+        n.walk := END_ACCEPT;
+      elsif space(o) > 0 then
+        push_cut(n, o, head.id, false);
+        if step = LISTED then
           n.walk := READ;
         end;
       end;
 
     case READ:
-      if !hit then
+      if step = NO_CUT then
         n.walk := END_ACCEPT;
-      elsif o.cuts < CUT_DEPTH then
-        push_cut(n, head.id, false);
+      elsif space(o) > 0 then
+        push_cut(n, o, head.id, false);
       end;
 
     case END_ACCEPT:
-      if o.cuts < CUT_DEPTH then
-        push_cut(n, head.id, true);
+      if space(o) > 0 then
+        push_cut(n, o, head.id, true);
         n.cmt_free[o.select] := true;
         n.buffer[o.select] := EMPTY;
         undefine n.overflow[o.select];
@@ -438,9 +472,11 @@ ruleset push : 0..2*ENGINES; event : 0..3*ENGINES; ready : boolean; hit : boolea
     -- Emit
     -- ------------------------------------------------------------------
 
-    if ready & o.cuts > 0 then
-      n.cuts := n.cuts - 1;
+    -- the stage enters the FIFO, and the FIFO pops on cut_ready
+    if o.stage & o.cuts = CUT_DEPTH then
+      error "cut FIFO overrun";
     end;
+    n.cuts := o.cuts + (o.stage ? 1 : 0) - (ready & o.cuts > 0 ? 1 : 0);
 
     rebase(n);
     s := n;
@@ -473,7 +509,13 @@ cover "table full"
   s.count = TABLE_SIZE;
 
 cover "cut FIFO full while a walk waits"
-  s.cuts = CUT_DEPTH & (s.walk = WALK | s.walk = READ);
+  s.cuts = CUT_DEPTH & (s.walk = WALK | s.walk = READ | s.walk = END_ACCEPT);
+
+cover "decision step refuses before the fourth step"
+  s.walk = END_REFUSE & s.steps < STEPS;
+
+cover "decision walk accepted with no further cut"
+  s.walk = END_ACCEPT & s.steps = 0 & s.decision = ACCEPT;
 
 cover "refusal"
   s.walk = END_REFUSE;
