@@ -57,7 +57,7 @@ $(1)_ENV       = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC_FILE=$$($(1)_SDC) \
 $(1)_FLOW     := flow/common.tcl flow/$(1).tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) place-$(1) image-$(1) equiv-$(1)
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) checks-$(1) equiv-final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) checks-$(1) equiv-final-$(1)
 synth-$(1):     $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
 pins-$(1):      $$($(1)_DIR)/2_pins.odb
@@ -67,6 +67,7 @@ place-$(1):     $$($(1)_DIR)/5_place.odb
 image-$(1):     $$($(1)_DIR)/placed.png
 cts-$(1):       $$($(1)_DIR)/6_cts.odb
 route-$(1):     $$($(1)_DIR)/8_route.odb
+eco-$(1):       $$($(1)_DIR)/9_eco.odb
 final-$(1):     $$($(1)_DIR)/final.def
 gds-$(1):       $$($(1)_DIR)/final.gds
 
@@ -162,8 +163,17 @@ $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/8_route.inputs
 	@$$($(1)_ENV) $$(LAYOUT) flow/route.tcl > $$(@D)/8_route.log 2>&1 || { tail -20 $$(@D)/8_route.log; exit 1; }
 	@cat $$(@D)/reports/8_route.rpt
 
+# Last timing repair on the routed database, where it misses
+$$($(1)_DIR)/9_eco.inputs: $$($(1)_DIR)/8_route.odb $$($(1)_SDC) flow/eco.tcl FORCE
+	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,eco_repair))
+
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.inputs
+	@echo "eco of $(1)"
+	@$$($(1)_ENV) $$(LAYOUT) flow/eco.tcl > $$(@D)/9_eco.log 2>&1 || { tail -20 $$(@D)/9_eco.log; exit 1; }
+	@cat $$(@D)/reports/9_eco.rpt
+
 # Extraction, reports and hand-off netlist, DEF and SPEF
-$$($(1)_DIR)/final.inputs: $$($(1)_DIR)/8_route.odb $$($(1)_SDC) flow/final.tcl FORCE
+$$($(1)_DIR)/final.inputs: $$($(1)_DIR)/9_eco.odb $$($(1)_SDC) flow/final.tcl FORCE
 	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
 
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/final.inputs

@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 read_corners
-read_db $build_dir/8_route.odb
+read_db $build_dir/9_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_wires

@@ -14,7 +14,7 @@ signoff: engine top
 	for level in chk_engine kepel_chk; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-$$level"; \
 	done; \
-	for target in scan-sim reset-sim flat-timing clock-report layout-checks; do \
+	for target in scan-sim reset-sim flat-timing pll-timing budgets pll-halo clock-report layout-checks; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for level in chk_engine kepel_chk; do \
