@@ -28,7 +28,7 @@ SIM_CHECK = last=$$(grep -v '^- ' $$log | tail -n 1); \
     echo "FAIL $$test ($$ms ms, exit $$status): $$(grep -m 1 -E 'ERROR|%Error|Assertion|BENCH FAIL' $$log)"; failed=1; \
   fi
 
-.PHONY: sim sim-build sim-four-state
+.PHONY: sim sim-build sim-four-state sim-positions8
 
 # The design's immediate assertions are compiled in, so a decision later
 # than the round trip or a cut FIFO overrun stops the run.
@@ -68,5 +68,36 @@ sim-four-state:
 	  status=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  $(SIM_CHECK); \
+	done; \
+	test $$failed = 0
+
+# ----------------------------------------------------------------------
+# Build at 8 positions
+# ----------------------------------------------------------------------
+
+# The engine package takes ENG_POSITIONS in this build alone, so the
+# deadlock case of the review (44 KiB objects, a 4-bit loose mask) runs
+# on engines of 8 positions. It is not part of sign-off or CI.
+SIM8_DIR    := $(SIM_DIR)/positions8
+SIM8_BINARY := $(SIM8_DIR)/verilator/$(SIM_TOP)
+SIM8_TESTS  ?= deadlock
+
+$(SIM8_BINARY): $(SIM_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps --top-module $(SIM_TOP) \
+	  +define+ENG_POSITIONS=8 -Mdir $(@D) -o $(SIM_TOP) -j $(SIM_JOBS) $(SIM_FILES) > $(SIM8_DIR)/verilator.log 2>&1 \
+	  || { tail -n 20 $(SIM8_DIR)/verilator.log; exit 1; }
+
+sim-positions8: $(SIM8_BINARY)
+	@failed=0; \
+	for test in $(SIM8_TESTS); do \
+	  log=$(SIM8_DIR)/$$test.log; \
+	  start=$$(date +%s%N); \
+	  $(SIM8_BINARY) +test=$$test +seed=$(SIM_SEED) > $$log 2>&1; \
+	  status=$$?; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  $(SIM_CHECK); \
+	  grep -h '^FIGURE positions' $$log | grep -qx 'FIGURE positions 8' \
+	    || { echo "FAIL $$test: the build does not report 8 positions"; failed=1; }; \
 	done; \
 	test $$failed = 0

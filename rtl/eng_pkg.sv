@@ -4,8 +4,14 @@
 
 package eng_pkg;
 
-  // Byte positions hashed per cycle (8 or 16)
+  // Byte positions hashed per cycle (8 or 16). ENG_POSITIONS is set only
+  // by the simulation build that runs the engine at 8 positions, never
+  // for synthesis or sign-off.
+`ifdef ENG_POSITIONS
+  localparam int POSITIONS = `ENG_POSITIONS;
+`else
   localparam int POSITIONS = 16;
+`endif
 
   // Chunk tag
   typedef struct packed {

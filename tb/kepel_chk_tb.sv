@@ -37,6 +37,9 @@ module kepel_chk_tb;
   localparam int     DEADLOCK_COUNT     = 8;
   localparam int     F1_COUNT           = 2;
   localparam int     F1_LENGTH          = 40000;
+  localparam int     LATE_OBJECTS       = 4;
+  localparam int     MEET_OFFSET        = 3000;
+  localparam int     MEET_MARGIN        = 200;
   localparam int     F2_LENGTH          = 52152;
   localparam int     F2_SPACING         = 1100;
   localparam int     FILLER_LENGTH      = 6000;
@@ -44,12 +47,17 @@ module kepel_chk_tb;
   localparam int     F3_TAIL_LOW        = 4000;
   localparam int     F3_TAIL_HIGH       = 8000;
   localparam int     F3_AFTER           = 10;
+  localparam int     F3_PINNED_LENGTH   = 39056;
+  localparam int     F3_PINNED_START    = 40;
+  localparam int     F3_PINNED_HITS     = 650;
   localparam int     F4_COUNT           = 2;
   localparam int     F4_SMALL           = 6;
   localparam int     FULL_CHUNKS_LOW    = 14;
   localparam int     FULL_CHUNKS_HIGH   = 16;
   localparam int     FULL_TAIL          = 500;
   localparam int     HOLD_CYCLES        = 3000;
+  localparam int     CUT_LENGTH         = 204800;
+  localparam int     CUT_BEAT           = 2000;
   localparam int     HELD_LENGTH        = 20000;
   localparam int     HELD_SPACING       = 1100;
   localparam int     HELD_BEATS         = 40;
@@ -955,12 +963,19 @@ module kepel_chk_tb;
     end
   endfunction
 
+  bit steer_noted = 1'b0;
+
   function automatic kepel_chk_tb_object planned_object(input int length, input int at [$], input bit strict_hit [$],
                                                         input bit edge_hits = 1'b0);
     kepel_chk_tb_object item;
     item = new_object(length);
     if (!item.fill_planned(at, strict_hit, DEFAULT_STRICT, DEFAULT_LOOSE, edge_hits)) begin
-      fail($sformatf("no content found with the %0d planned hits of a %0d-byte object", at.size(), length));
+      fail($sformatf("planned content of a %0d-byte object with %0d hits not built (%0d of 256 bytes may fail before a block)",
+                     length, at.size(), steer_bound));
+    end
+    if (!steer_noted) begin
+      note($sformatf("planned content: at most %0d of 256 bytes fail before a hit block", steer_bound));
+      steer_noted = 1'b1;
     end
     item.set_masks(DEFAULT_STRICT, DEFAULT_LOOSE);
     return item;
@@ -972,14 +987,15 @@ module kepel_chk_tb;
   // `segment` shares no cut with the object's true sequence, so its
   // overflowed list is refused and re-run.
   function automatic kepel_chk_tb_object offset_object(input int length, input int segment, input int lead,
-                                                       input int lead_to, input int spacing, input int ratio);
+                                                       input int lead_to, input int spacing, input int ratio,
+                                                       input int start = -1);
     kepel_chk_tb_object item;
     int                 at [$];
     bit                 strict_hit [$];
     int                 first;
     int                 period;
     period = ratio == 0 ? spacing : spacing * ratio;
-    first = random_range(0, period - 1);
+    first = start >= 0 ? start : random_range(0, period - 1);
     for (int shift = 0; shift < period; shift += 5) begin
       at.delete();
       strict_hit.delete();
@@ -1074,6 +1090,7 @@ module kepel_chk_tb;
       fail($sformatf("POSITIONS reads %0d, outside 8 to 16", positions));
       positions = 16;
     end
+    $display("FIGURE positions %0d", positions);
   endtask
 
   // ------------------------------------------------------------------
@@ -1084,7 +1101,6 @@ module kepel_chk_tb;
   task automatic run_workload();
     in_gap_percent = 0;
     queue_workload(WORKLOAD_BYTES, 256, 262144);
-    $display("FIGURE positions %0d", positions);
     measure_sustained(WORKLOAD_WARM, 1'b1, "");
     wait_drain(DRAIN_LIMIT_NS, "workload");
   endtask
@@ -1192,6 +1208,21 @@ module kepel_chk_tb;
     note("out_ready released after 3,000 cycles");
     measure_sustained(out_bytes_total + REFUSAL_WARM, 1'b1, "");
     wait_drain(DRAIN_LIMIT_NS, "refusal");
+
+    // Lists whose walk reads a given listed hit. Each round sends one
+    // segment more than a multiple of four, so that the second segments
+    // reach every engine in turn.
+    for (int i = 0; i < LATE_OBJECTS; i++) begin
+      accepted_overflow(i);
+      for (int k = 0; k < 3; k++) send(new_object(2048));
+    end
+    for (int i = 0; i < LATE_OBJECTS; i++) begin
+      wait_drain(DRAIN_LIMIT_NS, "refusal, listed hits");
+      send(walked_hit_object());
+      for (int k = 0; k < 2; k++) send(new_object(2048));
+    end
+    send(max_cut_object());
+    wait_drain(DRAIN_LIMIT_NS, "refusal, listed hits");
   endtask
 
   // Descriptor stall and random output back-pressure
@@ -1277,6 +1308,109 @@ module kepel_chk_tb;
       wait_drain(DRAIN_LIMIT_NS, $sformatf("backpressure, full cut FIFO, %0d chunks", count));
     end
   endtask
+
+  // First segment of the listed-hit objects: strict hits every 3,000
+  // bytes, then one that leaves `open_bytes` open at the segment's end
+  function automatic void carry_hits(ref int at [$], ref bit strict_hit [$], input int open_bytes);
+    plan_hits(at, strict_hit, 2999, 11999, 3000, 1);
+    at.push_back(CHUNK_MAX - 1 - open_bytes);
+    strict_hit.push_back(1'b1);
+  endfunction
+
+  // A list whose walk meets the engine's cut at the strict hit listed
+  // 60th, in its first step. With 1,000 bytes carried, the 59 loose hits
+  // before it end no chunk of either sequence. With `overflow` set, 21
+  // loose hits after it overflow the list, which must still be accepted.
+  function automatic kepel_chk_tb_object meeting_object(input bit overflow);
+    kepel_chk_tb_object item;
+    int                 at [$];
+    bit                 strict_hit [$];
+    carry_hits(at, strict_hit, 1000);
+    plan_hits(at, strict_hit, CHUNK_MAX + 40, CHUNK_MAX + 2940, 50, 0);
+    at.push_back(CHUNK_MAX + MEET_OFFSET);
+    strict_hit.push_back(1'b1);
+    if (overflow) plan_hits(at, strict_hit, CHUNK_MAX + 3050, CHUNK_MAX + 4050, 50, 0);
+    item = planned_object(2 * CHUNK_MAX + STORE_TAIL, at, strict_hit);
+    if (item.cuts[0].size() != 7 || item.cuts[0][5] != CHUNK_MAX + MEET_OFFSET || item.own_first(CHUNK_MAX) != CHUNK_MAX + MEET_OFFSET) begin
+      fail($sformatf("meeting object: %0d true cuts, the sixth at %0d, the engine's first at %0d", item.cuts[0].size(),
+                     item.cuts[0][5], item.own_first(CHUNK_MAX)));
+    end
+    return item;
+  endfunction
+
+  // Core cycles from the first beat of an object's second segment at the
+  // input to the output of a beat that starts more than 1,024 bytes past
+  // the meeting cut. A chunk is at least that long, so the emission
+  // releases the beats before it as soon as the meeting cut is known;
+  // this beat waits for the decision, and for the re-run of a refusal.
+  task automatic meeting_time(input kepel_chk_tb_object item, output int cycles);
+    real start_ns;
+    send(item);
+    while (!(item.first_sent && in_current == item && in_beat > CHUNK_MAX / 64)) @(negedge fab_clk);
+    start_ns = now_ns();
+    while (item.out_beats <= (CHUNK_MAX + MEET_OFFSET + CHUNK_MIN + 64) / 64) @(negedge fab_clk);
+    cycles = int'((now_ns() - start_ns) / CORE_PERIOD_NS);
+  endtask
+
+  // The overflowed list is accepted at its turn, so its segment leaves
+  // as early as the same segment with a list that did not overflow. A
+  // refusal would re-run the 13,383 bytes after the meeting cut, over
+  // 800 hash cycles at 16 positions.
+  task automatic accepted_overflow(input int index);
+    int exact;
+    int overflowed;
+    wait_drain(DRAIN_LIMIT_NS, "refusal, reference for the accepted overflow");
+    meeting_time(meeting_object(1'b0), exact);
+    wait_drain(DRAIN_LIMIT_NS, "refusal, accepted overflow");
+    meeting_time(meeting_object(1'b1), overflowed);
+    if (overflowed > exact + MEET_MARGIN) begin
+      fail($sformatf("accepted overflow %0d: segment past its meeting cut %0d core cycles after its first beat, %0d without the overflow",
+                     index, overflowed, exact));
+    end else if (index == 0) begin
+      note($sformatf("accepted overflow: segment past its meeting cut %0d core cycles after its first beat, %0d without the overflow",
+                     overflowed, exact));
+    end
+  endtask
+
+  // A list of 54 hits whose walk places a true cut at the loose hit
+  // listed 53rd, which the engine's own sequence does not cut, and then
+  // meets the engine at the strict hit after it
+  function automatic kepel_chk_tb_object walked_hit_object();
+    kepel_chk_tb_object item;
+    int                 at [$];
+    bit                 strict_hit [$];
+    carry_hits(at, strict_hit, 2000);
+    plan_hits(at, strict_hit, CHUNK_MAX + 40, CHUNK_MAX + 2120, 40, 0);
+    at.push_back(CHUNK_MAX + 3500);
+    strict_hit.push_back(1'b1);
+    item = planned_object(2 * CHUNK_MAX + STORE_TAIL, at, strict_hit);
+    if (item.cuts[0].size() != 8 || item.cuts[0][5] != CHUNK_MAX + 2120 || item.cuts[0][6] != CHUNK_MAX + 3500) begin
+      fail($sformatf("walked hit: %0d true cuts, the sixth at %0d", item.cuts[0].size(), item.cuts[0][5]));
+    end
+    return item;
+  endfunction
+
+  // A second segment with one loose hit, which ends the chunk carried
+  // into it, and no other hit, so the engine's own sequence cuts only at
+  // the maximum length on the segment's last byte. That cut is listed
+  // without the hit flag, and the true chunk there is 15,383 bytes long,
+  // so a walk that took it for a loose hit would cut there.
+  function automatic kepel_chk_tb_object max_cut_object();
+    kepel_chk_tb_object item;
+    int                 at [$];
+    bit                 strict_hit [$];
+    plan_hits(at, strict_hit, 2999, 8999, 3000, 1);
+    at.push_back(CHUNK_MAX - 1 - 3500);
+    strict_hit.push_back(1'b1);
+    at.push_back(CHUNK_MAX + 1000);
+    strict_hit.push_back(1'b0);
+    item = planned_object(2 * CHUNK_MAX + STORE_TAIL, at, strict_hit);
+    if (item.cuts[0].size() != 7 || item.cuts[0][4] != CHUNK_MAX + 1000 || item.own_first(CHUNK_MAX) != 2 * CHUNK_MAX - 1) begin
+      fail($sformatf("maximum-length cut: %0d true cuts, the fifth at %0d, the engine's first at %0d", item.cuts[0].size(),
+                     item.cuts[0][4], item.own_first(CHUNK_MAX)));
+    end
+    return item;
+  endfunction
 
   // An object whose first chunk ends at a strict hit with the given length
   function automatic kepel_chk_tb_object first_chunk_object(input int chunk, input int length);
@@ -1365,8 +1499,13 @@ module kepel_chk_tb;
     note("out_ready and dsc_ready released 2,000 cycles after the ingress stalled");
 
     // Then the same content streams on, so that re-runs hold the ring
-    // full of undecided segments behind the one being refused
-    for (int i = 0; i < F3_AFTER; i++) begin
+    // full of undecided segments behind the one being refused. The first
+    // is pinned to 39,056 bytes and 650 planned hits, so that every seed
+    // and start state builds the run's densest planned content.
+    item = offset_object(F3_PINNED_LENGTH, CHUNK_MAX, 0, 0, 60, 0, F3_PINNED_START);
+    if (item.loose_hits(0) != F3_PINNED_HITS) fail($sformatf("F3 object has %0d loose hits, expected %0d", item.loose_hits(0), F3_PINNED_HITS));
+    send(item);
+    for (int i = 1; i < F3_AFTER; i++) begin
       item = offset_object(random_range(CHUNK_MAX + F3_TAIL_LOW, 3 * CHUNK_MAX), CHUNK_MAX, 0, 0, 60, 0);
       send(item);
     end
@@ -1606,29 +1745,40 @@ module kepel_chk_tb;
     sync_masks(what);
   endtask
 
+  // The object of the review's reset case, sent with some objects after
+  // it and returned once its beat CUT_BEAT has been accepted
+  task automatic cut_object(output kepel_chk_tb_object item);
+    item = new_object(CUT_LENGTH);
+    send(item);
+    queue_workload(20000, 256, 8192);
+    while (!(in_current == item && in_beat >= CUT_BEAT)) @(negedge fab_clk);
+  endtask
+
+  // The rest of the object is dropped at the ingress and counted once
+  task automatic check_cut(input kepel_chk_tb_object item, input bit [31:0] drops_before, input string what);
+    bit [31:0] drops_after;
+    if (item.out_done) fail($sformatf("%s: object 0x%08h completed although its input was cut", what, item.id));
+    reg_read(REG_DROP_COUNT, drops_after);
+    if (drops_after != drops_before + 1) fail($sformatf("%s in an input object: DROP_COUNT %0d, expected %0d", what, drops_after, drops_before + 1));
+  endtask
+
   // Each reset alone, together, and swept over transfers between clocks
   task automatic run_resets();
     bit [31:0]          drops_before;
-    bit [31:0]          drops_after;
     bit [31:0]          status;
     kepel_chk_tb_object item;
     in_gap_percent = 10;
 
-    // Core reset alone in the middle of an object; the bridge goes on
+    // Core reset alone at beat 2,000 of a 200 KiB object; the bridge goes on
     reg_read(REG_DROP_COUNT, drops_before);
     queue_workload(40000, 256, 16384);
-    item = new_object(65536);
-    send(item);
-    queue_workload(20000, 256, 8192);
-    while (!(in_current == item && in_beat >= 600)) @(negedge fab_clk);
+    cut_object(item);
     pulse_resets(1'b1, 1'b0, 1'b0, 100);
     reg_read(REG_STATUS, status);
     wait_core_ready("core reset");
     sync_masks("core reset");
     wait_drain(DRAIN_LIMIT_NS, "core reset");
-    if (item.out_done) fail($sformatf("object 0x%08h completed although its input was cut by a core reset", item.id));
-    reg_read(REG_DROP_COUNT, drops_after);
-    if (drops_after != drops_before + 1) fail($sformatf("core reset in an input object: DROP_COUNT %0d, expected %0d", drops_after, drops_before + 1));
+    check_cut(item, drops_before, "core reset");
     reg_read(REG_STATUS, status);
     if (!status[1]) fail($sformatf("core reset in an input object: STATUS 0x%08h without the drop bit", status));
     reg_write_word(REG_STATUS, 32'h2);
@@ -1700,15 +1850,20 @@ module kepel_chk_tb;
     wait_core_ready("fabric reset");
     wait_drain(DRAIN_LIMIT_NS, "fabric reset");
 
-    // Divider change in mid-traffic: lock lost for 2 us
-    queue_workload(60000, 256, 32768);
-    wait_output_bytes(out_bytes_total + 20000);
+    // Divider change at beat 2,000 of a 200 KiB object: lock lost for 2 us
+    reg_read(REG_DROP_COUNT, drops_before);
+    queue_workload(20000, 256, 8192);
+    cut_object(item);
     pll_change(32'd120, "DIV 120 in traffic");
+    wait_drain(DRAIN_LIMIT_NS, "DIV 120 in traffic");
+    check_cut(item, drops_before, "DIV 120 in traffic");
     apply_masks(32'hFFFF0000, 32'hFFF00000);
-    queue_workload(60000, 256, 32768);
-    wait_output_bytes(out_bytes_total + 20000);
 
-    // Register reset alone: defaults return, the PLL relocks at 141
+    // Register reset alone at beat 2,000 of a 200 KiB object, with the
+    // divider at 120: defaults return, the PLL relocks at 141
+    reg_read(REG_DROP_COUNT, drops_before);
+    queue_workload(20000, 256, 8192);
+    cut_object(item);
     pulse_resets(1'b0, 1'b0, 1'b1, 100);
     reg_expect(REG_ID, ID_VALUE, "first access after register reset");
     reg_expect(REG_PLL_CTRL, PLL_CTRL_RESET, "register reset");
@@ -1718,6 +1873,7 @@ module kepel_chk_tb;
     sync_masks("register reset");
     queue_workload(30000, 256, 8192);
     wait_drain(DRAIN_LIMIT_NS, "register reset");
+    check_cut(item, drops_before, "register reset");
 
     // All three together at the minimum length
     queue_workload(60000, 256, 32768);
