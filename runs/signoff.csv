@@ -5,6 +5,7 @@ chk_engine,bench_positions,16
 chk_engine,cell_area_um2,5964.02
 chk_engine,core_area_um2,26034
 chk_engine,die_area_um2,26747.9
+chk_engine,die_aspect,1.44444
 chk_engine,excepted_endpoints,0
 chk_engine,exceptions,2
 chk_engine,hold_slack_ns,0.00454
