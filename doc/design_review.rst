@@ -57,7 +57,7 @@ runs by their stage. Section 3 gives which of them pass.
      - Murphi message model with a ring counted in beats (deadlock check and
        a witness of a filled younger slot), ``+test=deadlock`` (case F3 of
        the model check), ``+test=backpressure`` (``dsc_ready`` low for 2,000
-       cycles). The run at 8 positions is not run (section 3)
+       cycles), and the same runs at 8 positions (``make sim-positions8``)
    * - DR-4
      - With a register stage at the top on both the list and decision paths,
        the last list entry takes two cycles to arrive and the decision two to
@@ -68,8 +68,8 @@ runs by their stage. Section 3 gives which of them pass.
        the seven cycles count from the turn (Kepel-CHK specification, section 3.5).
      - assertion in the commit unit on every decision in every run, reached
        at its bound by ``+test=refusal`` (case F1), flat timing of the
-       ``lst_`` and ``cmt_`` paths at the slow corner after routing (not yet
-       run)
+       ``lst_`` and ``cmt_`` paths at the slow corner after routing
+       (+37.6 ps setup on E6 and T15)
    * - DR-5
      - In objects of 300-byte records with one loose hit each, a 32-hit list
        covers 9,600 bytes, 94% of segments are refused and serial re-runs
@@ -101,7 +101,7 @@ runs by their stage. Section 3 gives which of them pass.
        leaves reset, ``in_ready`` stays low until then, and a pair takes
        effect only through the apply bit (Kepel-CHK specification, section 6.2).
      - ``+test=resets``, ``+test=registers``, four-state reset simulation
-       (not yet run)
+       (``make reset-sim``)
    * - DR-8
      - ``BYPASS`` and ``DIV`` come from scanned flops, so a flush pattern
        turns the bypass off in half the shift cycles and the core chains see
@@ -110,7 +110,7 @@ runs by their stage. Section 3 gives which of them pass.
      - The ``BYPASS`` pin is the register OR ``test_mode``, the applied
        divider is out of the chains and holds in test mode, and the shift
        SDC sets ``test_mode`` by case analysis (Kepel-CHK specification, section 7).
-     - scan shift simulation through every chain (not yet run)
+     - scan shift simulation through every chain (``make scan-sim``)
    * - DR-9
      - Each object is a segment that holds one of eight slots for about 25
        cycles, so 64-byte objects reach about 20 bytes per cycle.
@@ -130,8 +130,8 @@ runs by their stage. Section 3 gives which of them pass.
        and M7 covers at least 20% per rail over the macro rows
        (Kepel-CHK specification, section 10.2).
      - power grid stage at the floorplan (grid connectivity, bump feed
-       points), static IR analysis at the top with the bump points (not yet
-       run)
+       points), static IR analysis at the top with the bump points (open,
+       runs/ir_drop.rst)
    * - DR-11
      - Objects of 16,448 bytes alternate a 16 KiB segment and a one-beat
        tail, so round robin sends every full segment to engines 0 and 2 and
@@ -250,16 +250,18 @@ The checks below were run on the routed runs E6 and T15 (runs/runs.rst).
   +37.6 ps of setup and +39.9 ps of hold through the ``lst_`` and ``cmt_``
   ports, and +2.1 ps of setup and +5.7 ps of hold over every path.
 - Static IR analysis with the bump feed points (DR-10, sign-off run S9)
-  misses: the top drops 7.2% on VDD, 7.4% on VSS and 7.0% on ``VDDPLL``,
-  against 2% each, and the engine 0.68% against 1% (run S8). The row stays
-  open, with the figures in signoff/pending.
-
-The two runs below differ from the review's cases, and the rows that rest
-on them are not closed.
-
-- The run of DR-3 at 8 positions is skipped. ``POSITIONS`` is a constant of
-  the engine package, the design is built at 16, and the testbench runs the
-  design as built. The engine RTL was simulated at 8 when it was written, but
-  no test of the project runs it at 8.
-- The reset case of DR-2 is run at beat 600 of a 64 KiB object instead of
-  beat 2,000 of a 200 KiB object, to keep the run short.
+  missed on T15: the top dropped 7.2% on VDD, 7.4% on VSS and 7.0% on
+  ``VDDPLL``, against 2% each, and the engine 0.68% against 1% (runs S8
+  and S10). The grid of T19 was estimated at 2.3% on VDD and 1.1% on
+  ``VDDPLL`` in scratch analyses (runs/ir_drop.rst), and has had no whole
+  sign-off run. The row stays open, with the figures in signoff/pending.
+- DR-3 runs at 8 positions in a simulation build of its own
+  (``make sim-positions8``, outside sign-off): the twelve runs pass, the
+  deadlock run from seeds 1 to 4, and the workload gives 27,411 bytes per
+  1,000 cycles. The build sets ``ENG_POSITIONS`` in the engine package;
+  without it the synthesized engine is unchanged.
+- DR-2 runs as reviewed: the resets run loses the lock at beat 2,000 of a
+  200 KiB object (core reset alone, a divider change that holds ``LOCK``
+  low for 2 us, and a register reset alone with the divider changed), and
+  checks that the object never completes and that ``DROP_COUNT`` rises by
+  one.

@@ -40,6 +40,10 @@ macros. The records beside this file give cause and fix.
    E6     chk_engine  GDS             0.0        0.00        met       none      0          44,158       5,964       first_route.rst
    T14    kepel_chk   GDS             -8.3       -0.04       met       none      0          144,707      20,564      first_route.rst
    T15    kepel_chk   GDS             0.0        0.00        met       none      0          153,539      21,296      first_route.rst
+   T16    kepel_chk   GDS             -22.1      -2.20       met       none      0          150,932      21,243      ir_drop.rst
+   T17    kepel_chk   GDS             -25.1      -3.16       met       none      8          150,199      n/a         ir_drop.rst
+   T18    kepel_chk   GDS             -20.0      -0.99       met       none      15         147,538      n/a         ir_drop.rst
+   T19    kepel_chk   GDS             -12.3      -0.41       met       none      0          151,286      21,308      closure.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
@@ -66,6 +70,7 @@ The function runs of the sign-off command are listed in the table below.
    S8     chk_engine  whole, on E6             FAIL; 26 passed, gatesim failed (bench content search)
    S9     kepel_chk   whole, on T15            stopped before eight checks reported; ir, gatesim failed
    F1     both        flat timing, E6 and T15  PASS; +2.1 ps setup, +5.7 ps hold
+   S10    chk_engine  whole, on E6             SIGNOFF PASS; 28 passed (gatesim with the built content)
    =====  ==========  =======================  ===========================================
 
 The CI steps were run on a clean clone of commit 95d7b64 with an empty home
