@@ -43,7 +43,7 @@ macros. The records beside this file give cause and fix.
    T16    kepel_chk   GDS             -22.1      -2.20       met       none      0          150,932      21,243      ir_drop.rst
    T17    kepel_chk   GDS             -25.1      -3.16       met       none      8          150,199      n/a         ir_drop.rst
    T18    kepel_chk   GDS             -20.0      -0.99       met       none      15         147,538      n/a         ir_drop.rst
-   T19    kepel_chk   GDS             -12.3      -0.41       met       none      0          151,286      21,308      closure.rst
+   T19    kepel_chk   GDS             -12.3      -0.41       met       none      0          151,286      21,308      ir_drop.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
