@@ -43,11 +43,11 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
 # Lock flag. The data sheet gives LOCK as asynchronous, so the PLL's view
-# has no arc to it, and a virtual clock of its own launches it.
-create_clock -name pll_lock -period 10000
+# has no arc to it. A clock of its own on the pin starts the path to the
+# lock synchronizer, so that the crossing bound below has a launch.
+create_clock -name pll_lock -period 10000 [get_pins $pll/LOCK]
 set_clock_uncertainty -setup 25 [get_clocks pll_lock]
 set_clock_uncertainty -hold  8  [get_clocks pll_lock]
-set_input_delay 0 -clock pll_lock [get_pins $pll/LOCK]
 
 # ======================================================================
 # Test mode

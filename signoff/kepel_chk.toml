@@ -27,6 +27,19 @@ name = "shift"
 sdc  = ["constraints/kepel_chk.sdc"]
 
 # ----------------------------------------------------------------------
+# Lock flag clock
+# ----------------------------------------------------------------------
+
+# LOCK is asynchronous and has no period. The clock on the PLL pin only
+# starts the path to the lock synchronizer, which set_max_delay bounds
+# without the clock, so its period of one reference cycle is never used.
+[[timing.clock]]
+name           = "pll_lock"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# ----------------------------------------------------------------------
 # Port budgets in shift and of the test interface
 # ----------------------------------------------------------------------
 
