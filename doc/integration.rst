@@ -123,7 +123,9 @@ ref_clk  north  100 MHz  100 MHz  25 ps              310.4 / 195.4 ps
 The clocks are asynchronous to each other. Hold is checked with 8 ps of
 uncertainty. The insertion delay is the mean arrival at the block's own
 registers in run T15, which the port budgets of section 8.1 count from. The
-core clock in shift is ``ref_clk`` through the PLL bypass. The duty cycle and
+core clock in shift is ``ref_clk`` through the PLL bypass. The SDC also
+creates ``pll_lock`` on the PLL's ``LOCK`` pin, which only launches the bounded
+path into the lock synchronizer and has no meaning outside the block. The duty cycle and
 jitter that the chip supplies on ``fab_clk`` and ``ref_clk`` must be filled
 in by the integrator, and must fit within the uncertainties above.
 
