@@ -8,7 +8,10 @@ set route_args   [list -bottom_routing_layer $::min_signal_layer -top_routing_la
 # After the route stage's own rounds, the ECO takes the extra rounds of
 # the repair and every gain, so that a narrow miss may shorten late nets
 # that go round and move the clocks of late registers.
-repair_routed_timing -rounds 3 -more_rounds -all_gains \
+# Slew and capacitance stay with the route stage's repair: on the routed
+# top, repair_design put about 1,000 buffers on pins at their limits in
+# every round and each round was undone (RCX-0912, -27.6 ps left).
+repair_routed_timing -rounds 3 -more_rounds -all_gains -skip_design \
     -setup_margin 5 \
     -hold_margin [expr {$::hold_margin / 2.0}] \
     -extract_args $extract_args \
