@@ -94,9 +94,20 @@ set register_rows {}
 set macro_rows    {}
 set engine_rows   {}
 set faults        {}
+
+# pll_lock only launches the lock flag's path into its synchronizer and
+# clocks no register, so it has no tree to report
+set launch_only_clocks {pll_lock}
+
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     if {[$clock is_virtual]} {
+        continue
+    }
+    if {$clock_name in $launch_only_clocks} {
+        if {[llength [all_registers -clock $clock_name -clock_pins]]} {
+            lappend faults "$clock_name launches data only, but clocks registers"
+        }
         continue
     }
 
