@@ -44,6 +44,7 @@ macros. The records beside this file give cause and fix.
    T17    kepel_chk   GDS             -25.1      -3.16       met       none      8          150,199      n/a         ir_drop.rst
    T18    kepel_chk   GDS             -20.0      -0.99       met       none      15         147,538      n/a         ir_drop.rst
    T19    kepel_chk   GDS             -12.3      -0.41       met       none      0          151,286      21,308      ir_drop.rst
+   T20    kepel_chk   GDS             -11.5      -0.68       met       none      0          150,789      21,228      lock_and_eco.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
@@ -85,3 +86,8 @@ The placement gate of the CI steps was then seen to fail on a bad input: with
 a stale row ``place_slack_kepel_chk`` added to the pending list of that clone,
 it reported "pending row place_slack_kepel_chk lists no failure any more" and
 the steps ended 10 passed, 1 failed.
+
+The CI steps were run on a clean clone of commit f5a0aeb with an empty home
+folder: 18 passed and 0 failed in 48 minutes. The early run of the top passed
+its sdc check with the clock on the PLL's ``LOCK`` pin, and the routed DEF of
+the top was byte for byte that of run T20.
