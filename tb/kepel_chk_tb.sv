@@ -40,6 +40,10 @@ module kepel_chk_tb;
   localparam int     LATE_OBJECTS       = 4;
   localparam int     MEET_OFFSET        = 3000;
   localparam int     MEET_MARGIN        = 200;
+  localparam int     SWEEP_REPEAT       = 4;
+  localparam int     SWEEP_BEFORE       = 45;
+  localparam int     SWEEP_AFTER        = 66;
+  localparam int     SWEEP_INDEX [8]    = '{0, 7, 8, 31, 32, 55, 56, 62};
   localparam int     F2_LENGTH          = 52152;
   localparam int     F2_SPACING         = 1100;
   localparam int     FILLER_LENGTH      = 6000;
@@ -1223,6 +1227,7 @@ module kepel_chk_tb;
     end
     send(max_cut_object());
     wait_drain(DRAIN_LIMIT_NS, "refusal, listed hits");
+    listed_sweep();
   endtask
 
   // Descriptor stall and random output back-pressure
@@ -1372,6 +1377,86 @@ module kepel_chk_tb;
     end
   endtask
 
+  // Segments that each carry 1,000 bytes in, list a given number of
+  // loose hits before the strict hit at MEET_OFFSET, where both sequences
+  // cut, and end at a strict hit that leaves 1,000 bytes open. Each number
+  // in SWEEP_INDEX serves SWEEP_REPEAT segments in a row, so that it
+  // reaches every engine. With `overflow` set, loose hits after the
+  // meeting hit overflow every list, which must still be accepted there.
+  function automatic kepel_chk_tb_object sweep_object(input bit overflow);
+    kepel_chk_tb_object item;
+    int                 at [$];
+    bit                 strict_hit [$];
+    int                 expected [$];
+    int                 segments;
+    int                 leading;
+    int                 base;
+    segments = $size(SWEEP_INDEX) * SWEEP_REPEAT;
+    carry_hits(at, strict_hit, 1000);
+    expected = at;
+    for (int segment = 1; segment <= segments; segment++) begin
+      base = segment * CHUNK_MAX;
+      leading = SWEEP_INDEX[(segment - 1) / SWEEP_REPEAT];
+      if (leading != 0) plan_hits(at, strict_hit, base + 40, base + 40 + (leading - 1) * SWEEP_BEFORE, SWEEP_BEFORE, 0);
+      at.push_back(base + MEET_OFFSET);
+      strict_hit.push_back(1'b1);
+      expected.push_back(base + MEET_OFFSET);
+      if (overflow) plan_hits(at, strict_hit, base + MEET_OFFSET + 50, base + MEET_OFFSET + 50 * (SWEEP_AFTER - leading), 50, 0);
+      at.push_back(base + CHUNK_MAX - 1001);
+      strict_hit.push_back(1'b1);
+      expected.push_back(base + CHUNK_MAX - 1001);
+    end
+    item = planned_object((segments + 1) * CHUNK_MAX + STORE_TAIL, at, strict_hit);
+    expected.push_back(item.length - 1);
+
+    // Shape check: the planned cuts, the hits listed before the meeting
+    // hit, and the engine's first cut there
+    if (item.cuts[0] != expected) fail($sformatf("listed-hit sweep: %0d true cuts, expected %0d", item.cuts[0].size(), expected.size()));
+    for (int segment = 1; segment <= segments; segment++) begin
+      int listed;
+      base = segment * CHUNK_MAX;
+      leading = SWEEP_INDEX[(segment - 1) / SWEEP_REPEAT];
+      listed = 0;
+      for (int i = base; i < base + MEET_OFFSET; i++) if ((item.hash_at(i) & DEFAULT_LOOSE) == 0) listed++;
+      if (listed != leading) fail($sformatf("listed-hit sweep: segment %0d lists %0d hits before its meeting hit, expected %0d", segment, listed, leading));
+      if (item.own_first(base) != base + MEET_OFFSET) begin
+        fail($sformatf("listed-hit sweep: segment %0d has the engine's first cut at %0d", segment, item.own_first(base)));
+      end
+    end
+    if (item.overflows(0) != (overflow ? segments : 0)) fail($sformatf("listed-hit sweep: %0d overflowed lists", item.overflows(0)));
+    return item;
+  endfunction
+
+  // Core cycles from an object's first beat at the input to its last at the output
+  task automatic object_time(input kepel_chk_tb_object item, output int cycles);
+    real start_ns;
+    send(item);
+    while (!item.first_sent) @(negedge fab_clk);
+    start_ns = now_ns();
+    while (!item.out_done) @(negedge fab_clk);
+    cycles = int'((now_ns() - start_ns) / CORE_PERIOD_NS);
+  endtask
+
+  // The walk of every overflowed list meets the engine in its first step,
+  // so none is refused and the object leaves as early as without the
+  // overflow. One refusal re-runs 13,383 bytes, over 800 hash cycles.
+  task automatic listed_sweep();
+    int exact;
+    int overflowed;
+    wait_drain(DRAIN_LIMIT_NS, "refusal, reference for the listed-hit sweep");
+    object_time(sweep_object(1'b0), exact);
+    wait_drain(DRAIN_LIMIT_NS, "refusal, listed-hit sweep");
+    object_time(sweep_object(1'b1), overflowed);
+    wait_drain(DRAIN_LIMIT_NS, "refusal, listed-hit sweep");
+    if (overflowed > exact + MEET_MARGIN) begin
+      fail($sformatf("listed-hit sweep: object left %0d core cycles after its first beat, %0d without the overflow",
+                     overflowed, exact));
+    end else begin
+      note($sformatf("listed-hit sweep: object left %0d core cycles after its first beat, %0d without the overflow",
+                     overflowed, exact));
+    end
+  endtask
+
   // A list of 54 hits whose walk places a true cut at the loose hit
   // listed 53rd, which the engine's own sequence does not cut, and then
   // meets the engine at the strict hit after it
@@ -1415,22 +1500,16 @@ module kepel_chk_tb;
   // An object whose first chunk ends at a strict hit with the given length
   function automatic kepel_chk_tb_object first_chunk_object(input int chunk, input int length);
     kepel_chk_tb_object item;
-    bit [31:0]          prefix;
-    bit [31:0]          hash;
-    for (int attempt = 0; attempt < 50; attempt++) begin
-      item = new_object(length);
-      prefix = 0;
-      for (int i = 0; i < chunk - 2; i++) prefix = (prefix << 1) + gear_word[item.data[i]];
-      for (int value = 0; value < 65536; value++) begin
-        item.data[chunk - 2] = value[7:0];
-        item.data[chunk - 1] = value[15:8];
-        hash = (((prefix << 1) + gear_word[value[7:0]]) << 1) + gear_word[value[15:8]];
-        if ((hash & active_strict) != 0) continue;
-        item.set_masks(active_strict, active_loose);
-        if (item.cuts[0][0] == chunk - 1) return item;
-      end
+    int                 at [$];
+    bit                 strict_hit [$];
+    at.push_back(chunk - 1);
+    strict_hit.push_back(1'b1);
+    item = new_object(length);
+    if (!item.fill_planned(at, strict_hit, active_strict, active_loose)) begin
+      fail($sformatf("planned content of a %0d-byte object with its first cut at byte %0d not built", length, chunk - 1));
     end
-    fail($sformatf("no object found whose first chunk is %0d bytes", chunk));
+    item.set_masks(active_strict, active_loose);
+    if (item.cuts[0][0] != chunk - 1) fail($sformatf("first chunk object: first cut at %0d, expected %0d", item.cuts[0][0], chunk - 1));
     return item;
   endfunction
 
