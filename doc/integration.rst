@@ -18,14 +18,15 @@ column. Each engine holds eight more SRAM macros. The fabric bridge abuts the
 south edge. The ports, streams and registers are specified in the Kepel-CHK
 interface specification, and the design in the Kepel-CHK specification.
 
-The figures in these notes come from the routed runs T15 (top) and E6
-(engine). The block is not signed off, and section 10 lists what is open.
+The figures in these notes come from the routed runs T20 (top) and E6
+(engine), and each names the run or check that gave it. The block is not
+signed off, and section 10 lists what is open.
 
-.. figure:: images/kepel_chk_T15_layout.png
+.. figure:: images/kepel_chk_T20_layout.png
    :width: 600
-   :alt: Top level of run T15 with the routing hidden
+   :alt: Top level of run T20 with the routing hidden
 
-   Top level of run T15 with the routing hidden. The engines are blue, the
+   Top level of run T20 with the routing hidden. The engines are blue, the
    SRAMs green and the PLL white, in the purple band of its halo
    obstructions. The standard cells are grey.
 
@@ -116,18 +117,38 @@ The block takes two clocks, listed below. The core clock (709.2 ps in
 =======  =====  =======  =======  =================  ================
 Clock    Edge   func     shift    Setup uncertainty  Insertion, SS/FF
 =======  =====  =======  =======  =================  ================
-fab_clk  south  1.0 GHz  100 MHz  30 ps              348.0 / 221.7 ps
-ref_clk  north  100 MHz  100 MHz  25 ps              310.4 / 195.4 ps
+fab_clk  south  1.0 GHz  100 MHz  30 ps              352.0 / 219.2 ps
+ref_clk  north  100 MHz  100 MHz  25 ps              332.9 / 203.5 ps
 =======  =====  =======  =======  =================  ================
 
 The clocks are asynchronous to each other. Hold is checked with 8 ps of
 uncertainty. The insertion delay is the mean arrival at the block's own
-registers in run T15, which the port budgets of section 8.1 count from. The
-core clock in shift is ``ref_clk`` through the PLL bypass. The SDC also
-creates ``pll_lock`` on the PLL's ``LOCK`` pin, which only launches the bounded
-path into the lock synchronizer and has no meaning outside the block. The duty cycle and
-jitter that the chip supplies on ``fab_clk`` and ``ref_clk`` must be filled
-in by the integrator, and must fit within the uncertainties above.
+registers in run T20, with extracted parasitics, which the port budgets of
+section 8.1 count from. The core clock in shift is ``ref_clk`` through the
+PLL bypass.
+
+The core clock tree starts at the PLL's ``CLKOUT``. Each engine's ``clk``
+pin is reached earlier than the top's registers by about the engine's own
+insertion delay, so that registers on both sides of the engine boundary
+are clocked together. The arrivals of runs T20 (top) and E6 (engine) are
+listed below, as the mean with the skew in parentheses.
+
+======================================  ======  ===============  ===============
+Sinks                                   Count   SS (ps)          FF (ps)
+======================================  ======  ===============  ===============
+top registers, from ``CLKOUT``          21,851  454.7 (21.1)     275.6 (20.0)
+engine ``clk`` pins, from ``CLKOUT``    4       219.0 to 227.1   140.9 to 145.5
+engine registers, from ``clk``          6,527   213.5 (17.5)     133.0 (21.4)
+======================================  ======  ===============  ===============
+
+The engines' registers therefore arrive 14.1 to 22.1 ps ahead of the top's
+mean at the slow corner, and within 2.9 ps of it at the fast corner.
+
+The SDC also creates ``pll_lock`` on the PLL's ``LOCK`` pin, which only
+launches the bounded path into the lock synchronizer and has no meaning
+outside the block. The duty cycle and jitter that the chip supplies on
+``fab_clk`` and ``ref_clk`` must be filled in by the integrator, and must
+fit within the uncertainties above.
 
 4. Resets and start-up
 ======================
@@ -185,27 +206,49 @@ The supplies are listed below.
 Supply  Nominal  Connection
 ======  =======  =================================================================
 VDD     0.7 V    bumps with 16 um pads on a 40 um grid over the die, alternating with VSS
-VSS     0 V      the same grid, and the PLL's ground pin
-VDDPLL  0.7 V    one bump of its own south of the PLL halo, 4 mA
+VSS     0 V      the same grid, and one bump of its own for the PLL's ground pin
+VDDPLL  0.7 V    one bump of its own over the west side of the PLL halo, 4 mA
 ======  =======  =================================================================
 
-The grid has 15 columns and 9 rows of pads, 135 in all, with the first pad
-centred at (20, 20) um from the die's lower left corner. A pad is VDD where
-its row and column numbers add up to an even number and VSS otherwise. Each
-pad is joined to every M7 strap of its rail under its footprint. The block's
-static drop budget is 2% at the top and 1% in each engine, which make up the
-3% of the specification on VDD and VSS. ``VDDPLL`` is held to 2% from its bump
-to the PLL pins. The drop in the package and the bumps is outside these
+The bump grid has 16 columns and 10 rows, centred on the die, with the
+first pad centred at (15.36, 17.64) um from the die's lower left corner.
+With rows and columns counted from 0 at that corner, a pad is VDD where its
+row and column numbers add up to an even number and VSS otherwise. The two
+sites beside the PLL, columns 7 and 8 of row 9, are given to the PLL's
+supplies, so 158 pads feed the core grid. Each of these is joined to every
+M7 strap of its rail under its footprint. The block's static drop budget
+is 2% at the top and 1% in each engine, which make up the 3% of the
+specification on VDD and VSS. ``VDDPLL`` is held to 2% from its bump to
+the PLL pins. The drop in the package and the bumps is outside these
 shares and must be budgeted by the integrator.
 
-In run T15 ``VDDPLL`` runs as one M5 wire from a landing at x = 302.256 to
-303.240 um, y = 338.2 to 340.2 um, 16 um south of the halo, up to the PLL's
-pin. The PLL supply straps are being redesigned (wider, on several layers,
-with the bump over the PLL or its halo), so the position of the ``VDDPLL``
-bump must be taken from the next routed run and is left for the integrator
-to fill in here. The hand-off LEF gives every M7 strap of the grid as a pin
-of ``VDD`` or ``VSS``, and ``VDDPLL`` as its M5 landing, which lies under
-the M7 straps.
+The PLL's ``VDDPLL`` and ``VSS`` pins are M5 shapes 2 um inside its
+south-west and south-east corners (``VDDPLL`` at x = 302.256 to 303.240 um).
+Each supply runs through the halo to a bump of its own over the halo's side
+band next to its pin. The pin's M5 runs down over ten M6 straps of 0.544 um
+on a 0.64 um pitch in the halo's south band. These straps run sideways into
+the side band, where a column of 0.544 um M7 straps rises to the pad. The
+path is estimated at about 1.4 ohm, against the 3.5 ohm that 2% of 0.7 V
+allows at 4 mA.
+
+The supply bumps of the PLL in run T20 are listed below.
+
+======  ===================  ==========================  ======================================
+Supply  Bump centre (um)     Landing on M7 (um)          Joined to
+======  ===================  ==========================  ======================================
+VDDPLL  (295.36, 377.64)     x 290.752 to 299.616,       the PLL pin only (14 straps)
+                             y 369.64 to 385.64
+VSS     (335.36, 377.64)     x 330.752 to 339.616,       the PLL pin (14 straps) and, through
+                             y 369.64 to 385.64          M5, the first VSS strap of M6 below
+                                                         the halo
+======  ===================  ==========================  ======================================
+
+The hand-off LEF of run T20 gives every M7 strap of the core grid as a pin
+of ``VDD`` or ``VSS``, and ``VDDPLL`` as the 14 M7 straps of its landing.
+The landing of the PLL's ground bump is not a pin of the LEF, because its
+path is joined to the core ``VSS`` grid. The drop analysis of sign-off feeds
+the PLL's ground from that bump, so the chip must place a ``VSS`` bump
+there.
 
 6. Pins
 =======
@@ -216,9 +259,9 @@ the fabric bridge's order, west to east: for each byte ``k`` from 0 to 63,
 ``in_data[8k+7:8k]``, ``out_data[8k+7:8k]`` and ``out_cut[k]``, then the
 stream controls, the descriptor port, ``fab_clk`` and ``fab_rst_n``, from
 x = 2.268 um to 628.476 um. The bridge must keep the same order on its north
-edge. The north pins stand in the groups below, west to east. Each engine's
-16 scan pins stand over the end of that engine which holds its own scan
-ports.
+edge. The north pins stand in the groups below, west to east, as placed in
+run T20. Each engine's 16 scan pins stand over the end of that engine which
+holds its own scan ports.
 
 =====================================================================  ===============
 Group                                                                  x (um)
@@ -250,21 +293,26 @@ openings in front of each pin.
 ``make pll-halo`` lists, by net, every wire, via, special wire and pin shape
 on M1 to M7 that meets the halo or the PLL, and every instance there, and
 fails on a net that is not on a PLL pin and on any instance. It accepts any
-shape of ``VDDPLL`` and of the PLL's pin nets, so that redesigned supply
-straps pass. On run T15 it finds the 14 nets of the PLL's pins and nothing
-else. A scratch copy of the DEF with one signal wire of another net added
-across the halo failed it, as did one with a ``VDD`` strap and a cell
-placed in the halo.
+shape of the PLL's own nets, which include the supply paths of section 5.
+
+On run T20 it finds the 14 nets of the PLL's pins and nothing else, and no
+instance. The twelve signal nets each have one or two M5 wires through the
+opening in front of their pin. ``VDDPLL`` and ``VSS`` have the M5, M6 and M7
+straps of their supply paths, with their via arrays. A scratch copy of the
+T20 database with a signal wire of a new net on M4, a ``VDD`` strap on M3
+and a buffer placed in the halo failed the check, which listed the two nets
+and the buffer.
 
 Note that ``VSS`` is one of the PLL's own nets, so a core ``VSS`` strap in the
-halo passes the check. The check reports every net that it finds, so such a
-strap shows in the list.
+halo would pass the check. The check reports every net that it finds, so such
+a strap would show in the list. On T20 the ``VSS`` shapes in the halo are
+those of the PLL's ground path alone (two M5, ten M6 and 14 M7 straps).
 
-.. figure:: images/kepel_chk_T15_pll_halo.png
+.. figure:: images/kepel_chk_T20_pll_halo.png
    :width: 350
-   :alt: PLL and halo of run T15, signal routing shown
+   :alt: PLL and halo of run T20, signal routing shown
 
-   PLL and halo of run T15, signal routing shown and supply straps hidden.
+   PLL and halo of run T20, signal routing shown and supply straps hidden.
    The PLL is white, the halo obstructions purple.
 
 8. Timing and budgets
@@ -301,11 +349,13 @@ each mode is written after the constraints are read with that mode on the
 routed database with the tree built, so it names each budget's reference
 pin and needs no helper. Each one is then read in a fresh session in which
 sourcing the helper stops the session, and ``check_setup`` and the worst
-slack must equal those of the committed constraints. On runs T15 and E6
-both levels pass in both modes. ``check_setup`` on the top lists only the
-three reset ports without input delay and the unread address bits
-``reg_addr[1:0]``, as it does with the committed constraints, and on the
-engine it lists nothing. The SDC keeps the board drivers
+slack must equal those of the committed constraints. On runs T20 and E6
+both levels pass in both modes (``make handoff-sdc``). ``check_setup`` on the
+top lists only the three reset ports without input delay and the unread
+address bits ``reg_addr[1:0]``, as it does with the committed constraints,
+and on the engine it lists nothing. The worst slack of the top at the slow
+corner is -11.53 ps for setup and 25.77 ps for hold in ``func``, the same
+with both sets of constraints. The SDC keeps the board drivers
 (``BUFx2_ASAP7_75t_R`` on every input) and loads (5 fF on every output).
 
 8.3 Partition budgets
@@ -329,33 +379,38 @@ Engine ports                        Outside share
 ``timing/budgets.rpt`` sets each share against the delay outside the engine
 in the flat run, which links the routed top with the four routed engines and
 both levels' SPEF, one session per mode and corner. The slow corner of the
-functional mode gave the figures below on runs T15 and E6, for the worst pin
+functional mode gave the figures below on runs T20 and E6, for the worst pin
 of each group over the four engines.
 
 ==================================  ======  =======  =======  ===========
 Engine ports                        Share   Outside  Margin   Flat setup
 ==================================  ======  =======  =======  ===========
-``seg_`` inputs                     425.5   470.0    -44.5    40.6
-``cmt_`` inputs                     425.5   417.6    7.9      113.4
-``lst_`` outputs                    425.5   479.0    -53.5    37.6
-``seg_release``, ``seg_left``       425.5   523.3    -97.8    6.9
-``rst_n``                           283.7   312.3    -28.6    59.0
-``scan_out``                        425.5   493.0    -67.5    16.7
+``seg_`` inputs                     425.5   443.5    -18.0    74.5
+``cmt_`` inputs                     425.5   398.3    27.2     129.5
+``lst_`` outputs                    425.5   433.8    -8.3     74.8
+``seg_release``, ``seg_left``       425.5   395.3    30.2     126.4
+``rst_n``                           283.7   333.6    -49.9    34.7
+``scan_out``                        425.5   495.5    -70.0    14.0
 ==================================  ======  =======  =======  ===========
 
 All figures are in ps. Every group is within its share at the fast corner
-and in the shift mode. At the slow corner five groups take more than their
-share outside the engine, and the paths still meet the period because the
+and in the shift mode. At the slow corner four groups (``seg_`` inputs,
+``lst_`` outputs, ``rst_n`` and ``scan_out``) take more than their share
+outside the engine, and the paths still meet the period because the
 engine's side of each path leaves more than its own share unused. The flat
 setup slack is that of the worst path through the group. An engine rebuilt
 to use its whole inside share would fail these paths, so the shares or the
 top's paths must change before the budgets hold.
 
-Flat timing (``timing/flat_summary.rpt``) met every path in both modes at
-both corners. The worst setup slack was 2.1 ps and the worst hold slack
-5.7 ps, both in the functional mode, and the PLL's ``DIV`` and ``BYPASS`` met
-their 80 ps setup and 40 ps hold to ``REF`` with 21.0 ps of hold to spare at
-the fast corner.
+Flat timing (``timing/flat_summary.rpt``) of runs T20 and E6 misses setup
+in the functional mode at the slow corner by 11.5 ps, with a total of
+-679.2 ps over 196 endpoints. These are the commit unit's paths that the
+flow also reports on the top alone (section 10). Every path through an
+engine port meets, as the table above shows. Every other mode and corner
+meets setup, and the worst hold slack is 7.0 ps, at the fast corner in both
+modes. The PLL's ``DIV`` and ``BYPASS`` meet their 80 ps setup and 40 ps
+hold to ``REF`` at both corners, in the flat run and on the top alone, with
+22.5 ps of hold to spare at the fast corner (``DIV[3]``).
 
 9. Scan
 =======
@@ -363,7 +418,7 @@ the fast corner.
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
 bypass the PLL, so every chain runs on the reference clock. The 51 chains
 map to the ports as below. Each chain holds flops of one clock domain only
-and needs no lockup latch. The flop counts are those of run T15.
+and needs no lockup latch. The flop counts are those of runs T20 and E6.
 
 ========  ===============================================================  ==============================
 Chains    Flops                                                            Flops a chain
@@ -382,7 +437,11 @@ resets must stay asserted for at least their minimum length after it falls.
 
 The block is not signed off. Each open item stands in the project's pending
 list with its figure and cause, and the README gives the targets against the
-latest results. The items that concern integration are listed below.
+latest results. The engine has no open item (run S10 on E6). The open items
+of the top that concern integration are listed below. The pending list also
+holds the top's sign-off record, which does not. The static IR drop of T20
+passes in run S11: 1.93% on VDD, 1.84% on VSS and 1.14% on ``VDDPLL``,
+against 2% for each at the top.
 
 .. list-table::
    :header-rows: 1
@@ -390,15 +449,32 @@ latest results. The items that concern integration are listed below.
 
    * - Item
      - State
-   * - static IR drop
-     - 7.2% on VDD, 7.4% on VSS and 7.0% on ``VDDPLL`` in run T15, against
-       2% for each at the top. The PLL supply straps are being redesigned
+   * - core clock setup
+     - -4.9 ps in the whole sign-off run of T20 (S11), on the commit unit's
+       ``last_copy`` paths; -11.5 ps on 196 endpoints from ``last_copy`` and
+       ``walk_hit_offset`` to ``last_copy``, ``last_cut``, ``stage_offset``
+       and ``state`` on the flow's extraction after the ECO stage and in
+       the flat run of T20 and E6 (TNS -679.2 ps). No path across an engine
+       port fails
    * - partition budgets
-     - at the slow corner the top takes more than the outside share on five
-       engine port groups (section 8.3)
+     - at the slow corner the top takes more than the outside share on four
+       engine port groups, by 18.0 ps (``seg_`` inputs), 8.3 ps (``lst_``
+       outputs), 49.9 ps (``rst_n``) and 70.0 ps (``scan_out``), though
+       every path across the boundary meets (section 8.3)
    * - plain channels
-     - the strips beside the PLL in the centre column are 15.0 um wide,
-       over the 12 um limit
+     - the strips beside the PLL in the centre column leave 15.0 um
+       without cells between the PLL and ``u_engine2``, over the 12 um
+       limit (run T20)
+
+The limits below are properties of the design and its models, and are not
+sign-off items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
    * - top Liberty
      - the timing model leaves out exceptions given with ``-through`` or
        ``-to``, so it may be tighter than the block on those paths
@@ -412,6 +488,6 @@ latest results. The items that concern integration are listed below.
      - an object wholly inside the block at a core reset leaves no trace at
        the ports (section 4.1)
 
-The integrator must fill in the ``VDDPLL`` bump position (section 5), the
-package and bump drop, the clock quality at the ports (section 3) and the
-PLL's lock time (section 4.2).
+The integrator must fill in the package and bump drop (section 5), the
+clock quality at the ports (section 3) and the PLL's lock time (section
+4.2).
