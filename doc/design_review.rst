@@ -69,7 +69,7 @@ runs by their stage. Section 3 gives which of them pass.
      - assertion in the commit unit on every decision in every run, reached
        at its bound by ``+test=refusal`` (case F1), flat timing of the
        ``lst_`` and ``cmt_`` paths at the slow corner after routing
-       (+37.6 ps setup on E6 and T15)
+       (+74.8 ps setup on E6 and T20)
    * - DR-5
      - In objects of 300-byte records with one loose hit each, a 32-hit list
        covers 9,600 bytes, 94% of segments are refused and serial re-runs
@@ -130,8 +130,8 @@ runs by their stage. Section 3 gives which of them pass.
        and M7 covers at least 20% per rail over the macro rows
        (Kepel-CHK specification, section 10.2).
      - power grid stage at the floorplan (grid connectivity, bump feed
-       points), static IR analysis at the top with the bump points (open,
-       runs/ir_drop.rst)
+       points), static IR analysis at the top with the bump points (passes
+       in run S11 on T20, runs/ir_drop.rst)
    * - DR-11
      - Objects of 16,448 bytes alternate a 16 KiB segment and a one-beat
        tail, so round robin sends every full segment to engines 0 and 2 and
@@ -237,7 +237,8 @@ held descriptors kept after a core reset (R-3)           ``+test=resets``, descr
 abort length one too long (DR-2)                         ``+test=resets``
 =======================================================  ====================================================
 
-The checks below were run on the routed runs E6 and T15 (runs/runs.rst).
+The checks below were run on the routed runs E6 and T15, and again on E6
+and T20 where a figure names T20 (runs/runs.rst).
 
 - The scan shift simulation (DR-8, ``make scan-sim``) traced all 51 chains
   in the routed netlists, with the applied PLL divider off the chains, and
@@ -247,14 +248,15 @@ The checks below were run on the routed runs E6 and T15 (runs/runs.rst).
 - The four-state reset simulation (DR-7, ``make reset-sim``) holds the three
   resets for 100 ns and finds no control output unknown in the 5 us after.
 - Flat timing across the two levels (DR-4, ``make flat-timing``) gives
-  +37.6 ps of setup and +39.9 ps of hold through the ``lst_`` and ``cmt_``
-  ports, and +2.1 ps of setup and +5.7 ps of hold over every path.
+  +74.8 ps of setup and +32.0 ps of hold through the ``lst_`` and ``cmt_``
+  ports on T20. Over every path it gives -11.5 ps of setup in the commit
+  unit (listed in signoff/pending) and +7.0 ps of hold.
 - Static IR analysis with the bump feed points (DR-10, sign-off run S9)
   missed on T15: the top dropped 7.2% on VDD, 7.4% on VSS and 7.0% on
   ``VDDPLL``, against 2% each, and the engine 0.68% against 1% (runs S8
-  and S10). The grid of T19 was estimated at 2.3% on VDD and 1.1% on
-  ``VDDPLL`` in scratch analyses (runs/ir_drop.rst), and has had no whole
-  sign-off run. The row stays open, with the figures in signoff/pending.
+  and S10). With the grid rebuilt (runs/ir_drop.rst), the whole sign-off
+  run S11 on T20 passes the drop check: 1.93% on VDD, 1.84% on VSS and
+  1.14% on ``VDDPLL``.
 - DR-3 runs at 8 positions in a simulation build of its own
   (``make sim-positions8``, outside sign-off): the twelve runs pass, the
   deadlock run from seeds 1 to 4, and the workload gives 27,411 bytes per

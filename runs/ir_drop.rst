@@ -108,27 +108,30 @@ The grid of T18, as it stands in ``flow/pdn_kepel_chk.tcl``:
 5. Figures
 ==========
 
-T19 has not had a whole sign-off run, so its drop figures are the
-scratch estimates of section 3 (VDD on the T15 layout with the T19 grid,
-C-series trials) and a scratch VDDPLL analysis of T18, whose PLL supply
-is that of T19.
+Layout T20 carries the grid of T19, and the whole sign-off run S11 on it
+measured the drop with the bump feed points. The scratch estimates of
+section 3 are given beside it.
 
 .. table:: Static drop, before and after
 
-   ========  ===========  ============================  =========
-   Supply    S9 on T15    T19 grid, scratch estimate     Limit
-   ========  ===========  ============================  =========
-   VDD       7.23%        2.3% (15.8 mV)                2%
-   VSS       7.44%        not estimated                 2%
-   VDDPLL    7.01%        1.1% (8.0 mV, T18)            2%
-   ========  ===========  ============================  =========
+   ========  ===========  ============================  ===========  =========
+   Supply    S9 on T15    T19 grid, scratch estimate    S11 on T20   Limit
+   ========  ===========  ============================  ===========  =========
+   VDD       7.23%        2.3% (15.8 mV)                1.93%        2%
+   VSS       7.44%        not estimated                 1.84%        2%
+   VDDPLL    7.01%        1.1% (8.0 mV, T18)            1.14%        2%
+   ========  ===========  ============================  ===========  =========
+
+The sign-off analysis reads 13.5 mV worst on VDD and 12.9 mV on VSS,
+against 14 mV. The scratch estimate on VDD had been made on the T15
+placement, whose current map differs from T20's.
 
 Three attempts were made on VDD: the feed-point and pin model (E1 to E4),
 a heavier core grid (G1, G2, T16, which cost 22 ps of routed slack), and
-the FIFO row straps (T17 to T19). What is left is the drop around the
-FIFO pairs that stand farthest from a bump of their rail (5 mV at the
-pairs next to a bump, 15 mV at pair 4). Not tried: bumps placed for the
-FIFO pairs, or a finer bump pitch in the south rows.
+the FIFO row straps (T17 to T19). With the last, every rail passes, but
+by only 0.5 mV on VDD. The largest drop stays around the FIFO pairs that
+stand farthest from a bump of their rail, so bumps placed for the FIFO
+pairs are the next step if the grid or the macros' power change.
 
 6. Timing of T19
 ================
