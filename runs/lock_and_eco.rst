@@ -58,22 +58,23 @@ a few cells, and the commit unit's paths came out worse than in T19:
 
 The ECO stage left -27.6 ps. Each of its rounds began with the slew and
 capacitance repair, which put about 1,000 buffers on pins at their
-limits and lost about 170 ps by it, so every round was undone:
+limits and lost about 170 ps by it, so every round was undone. Slew and
+capacitance are repaired by the route stage, so the ECO stage now leaves
+that step out. On the same routed database its first round was then kept,
+and late nets that went round were given new ways. The layout tool's own
+lines are kept with the tool settings (tools/, ECO log of T20).
 
-.. code-block:: text
+.. table:: ECO rounds on the routed T20, setup slack of the core clock
 
-   RCX-0912 Round 1 undone: ... setup slack -191.522, total -80374.530
-   RCX-0912 Round 2 undone: ... setup slack -209.343, total -93665.110
-   RCX-0912 Round 3 undone: ... setup slack -211.932, total -78928.119
-
-Slew and capacitance are repaired by the route stage, so the ECO stage
-now leaves that step out. On the same routed database its first round was
-kept, and late nets that went round were given new ways:
-
-.. code-block:: text
-
-   RCX-0911 Round 1 kept: setup slack -13.945, total -703.227, hold slack 8.845
-   RCX-0972 New ways for late nets that went round (25): setup slack -11.498
+   =====================  ======================  ======================
+   Round                  With the slew repair    Without it
+   =====================  ======================  ======================
+   start                  -27.5 ps                -27.5 ps
+   1                      -191.5 ps, undone       -13.9 ps, kept
+   2                      -209.3 ps, undone       undone, too little gain
+   3                      -211.9 ps, undone       not run
+   late nets rerouted     not run                 -11.5 ps
+   =====================  ======================  ======================
 
 The engine passes through the stage unchanged, as before.
 
@@ -103,7 +104,7 @@ than the capture branch.
 A tree with skew spent on data paths was tried in a scratch run
 (``clock_tree_synthesis -useful_skew 30``): it built the same tree,
 because the 20 ps skew limit of the tree is already taken by the reserve
-for legalizing and routing (CTS-0911, 54 ps reserved). Raising that limit
+for legalizing and routing (54 ps reserved). Raising that limit
 would also widen the skew at the port registers, which the clock check
 holds to 30 ps, so it was not tried on a full layout.
 
