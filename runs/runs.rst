@@ -72,7 +72,7 @@ The function runs of the sign-off command are listed in the table below.
    S9     kepel_chk   whole, on T15            stopped before eight checks reported; ir, gatesim failed
    F1     both        flat timing, E6 and T15  PASS; +2.1 ps setup, +5.7 ps hold
    S10    chk_engine  whole, on E6             SIGNOFF PASS; 28 passed (gatesim with the built content)
-   S11    kepel_chk   whole, on T20            stopped unfinished; 28 of 34 checks reported (below)
+   S11    kepel_chk   whole, on T20            FAIL; 26 passed, drc M4.W.3 failed, slack listed (below)
    S12    kepel_chk   gatesim, on T20          PASS; 24 of 24 with the bench of commit 8eba730
    =====  ==========  =======================  ===========================================
 
@@ -95,13 +95,12 @@ its sdc check with the clock on the PLL's ``LOCK`` pin, and the routed DEF of
 the top was byte for byte that of run T20.
 
 Run S11 read the build of commit f5a0aeb with the working copy of the
-pending list. Every check that reported passed except three: slack, whose
-setup miss of -4.9 ps on the commit unit's ``last_copy`` paths is listed,
-and gatesim and ir, which failed only on pending rows for misses that no
-longer occur (the static drop passes on every rail, and the gate-level
-run passes). Those rows were removed. The checks drc, mutants, levels,
-goals, faults and record had not reported after 3 hours 10 minutes at
-five jobs, when the run was stopped: drc had judged 180 of its 512
-windows, at about one a minute. The testbench changed while S11 ran, so
-its gate-level run was repeated on its own as S12 with the committed
+pending list and ran for 4 hours 12 minutes at five jobs. Static drop,
+clocks, sdc, mutants, levels and goals pass. The setup miss of -4.9 ps on
+the commit unit's ``last_copy`` paths is listed. gatesim, ir and record
+failed only on pending rows for misses that no longer occur, and those rows
+were removed; the record check wrote the top's figures to runs/signoff.csv.
+drc failed on rule M4.W.3 (2,879 markers, first at 463.30, 389.86 um),
+whose cause has not been looked into. The testbench changed while S11 ran,
+so its gate-level run was repeated on its own as S12 with the committed
 bench.
