@@ -137,7 +137,7 @@ $$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/4_scan.inputs
 	@cat $$(@D)/reports/4_scan.rpt
 
 # Placement, chains and repair
-$$($(1)_DIR)/5_place.inputs: $$($(1)_DIR)/4_scan.odb $$($(1)_SDC) flow/place.tcl flow/scan_stitch.tcl FORCE
+$$($(1)_DIR)/5_place.inputs: $$($(1)_DIR)/4_scan.odb $$($(1)_SDC) flow/place.tcl flow/scan_stitch.tcl $(5) FORCE
 	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,place_setup repair_timing place_reports))
 
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.inputs
@@ -145,8 +145,9 @@ $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.inputs
 	@$$($(1)_ENV) $$(LAYOUT) flow/place.tcl > $$(@D)/5_place.log 2>&1 || { tail -20 $$(@D)/5_place.log; exit 1; }
 	@cat $$(@D)/reports/5_place.rpt
 
-# Clock tree, hold and setup repair
-$$($(1)_DIR)/6_cts.inputs: $$($(1)_DIR)/5_place.odb $$($(1)_SDC) flow/cts.tcl FORCE
+# Clock tree, hold and setup repair. This stage and the later ones time
+# the design with the lower levels' views, so those are among their inputs.
+$$($(1)_DIR)/6_cts.inputs: $$($(1)_DIR)/5_place.odb $$($(1)_SDC) flow/cts.tcl $(5) FORCE
 	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,cts_setup cts_repair))
 
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.inputs
@@ -155,7 +156,7 @@ $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.inputs
 	@cat $$(@D)/reports/6_cts.rpt
 
 # Global and detailed routing, repair on extracted wires, fill
-$$($(1)_DIR)/8_route.inputs: $$($(1)_DIR)/6_cts.odb $$($(1)_SDC) flow/route.tcl FORCE
+$$($(1)_DIR)/8_route.inputs: $$($(1)_DIR)/6_cts.odb $$($(1)_SDC) flow/route.tcl $(5) FORCE
 	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,groute_repair routed_repair))
 
 $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/8_route.inputs
@@ -164,7 +165,7 @@ $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/8_route.inputs
 	@cat $$(@D)/reports/8_route.rpt
 
 # Last timing repair on the routed database, where it misses
-$$($(1)_DIR)/9_eco.inputs: $$($(1)_DIR)/8_route.odb $$($(1)_SDC) flow/eco.tcl FORCE
+$$($(1)_DIR)/9_eco.inputs: $$($(1)_DIR)/8_route.odb $$($(1)_SDC) flow/eco.tcl $(5) FORCE
 	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW) $$(call stage_hooks,eco_repair))
 
 $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.inputs
@@ -173,7 +174,7 @@ $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.inputs
 	@cat $$(@D)/reports/9_eco.rpt
 
 # Extraction, reports and hand-off netlist, DEF and SPEF
-$$($(1)_DIR)/final.inputs: $$($(1)_DIR)/9_eco.odb $$($(1)_SDC) flow/final.tcl FORCE
+$$($(1)_DIR)/final.inputs: $$($(1)_DIR)/9_eco.odb $$($(1)_SDC) flow/final.tcl $(5) FORCE
 	$$(call write_if_changed,$$(filter-out FORCE,$$^) $$($(1)_FLOW))
 
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/final.inputs
