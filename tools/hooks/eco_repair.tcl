@@ -5,6 +5,11 @@
 set extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 set route_args   [list -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer]
 
+# The level's price of area against period, as at the tree stage
+if {[info exists ::area_per_period]} {
+    set_opt_config -area_per_period $::area_per_period
+}
+
 # After the route stage's own rounds, the ECO takes the extra rounds of
 # the repair and every gain, so that a narrow miss may shorten late nets
 # that go round and move the clocks of late registers.
