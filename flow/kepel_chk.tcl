@@ -70,6 +70,13 @@ set place_density    0.65
 set setup_margin     25.0     ;# ps; routing took up to 45 ps from placed paths
 set slvt_share       0.24     ;# within the specification's 25%
 
+# Percent of cell area that repair may spend for 1 % of the period. The
+# top's core holds about 3.7 times its cells' area free (run T21), so
+# area counts for little here, and the repair steps that were stopped as
+# too dear on the commit unit's near miss may go on. The engine keeps
+# the repair's default, as its core is full.
+set area_per_period  20.0
+
 # Cells that repair leaves alone: flops without a scan twin, the smallest
 # sizes that crowd routing, and scan flops, which only the scan stage adds
 set repair_dont_use  {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
