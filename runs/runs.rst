@@ -45,6 +45,9 @@ macros. The records beside this file give cause and fix.
    T18    kepel_chk   GDS             -20.0      -0.99       met       none      15         147,538      n/a         ir_drop.rst
    T19    kepel_chk   GDS             -12.3      -0.41       met       none      0          151,286      21,308      ir_drop.rst
    T20    kepel_chk   GDS             -11.5      -0.68       met       none      0          150,789      21,228      lock_and_eco.rst
+   E7     chk_engine  GDS             0.0        0.00        met       none      0          44,571       6,011       rail_vias.rst
+   T21    kepel_chk   GDS             -23.0      -1.82       met       none      0          148,601      21,060      rail_vias.rst
+   T22    kepel_chk   GDS             -10.2      -0.25       met       none      0          151,729      21,580      rail_vias.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
