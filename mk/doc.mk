@@ -8,8 +8,8 @@ BUILD ?= build
 
 # The runs of runs/runs.rst that built the routed levels in BUILD. They
 # name the pictures, so set them whenever the build changes.
-PICTURE_TOP_RUN    ?= T20
-PICTURE_ENGINE_RUN ?= E6
+PICTURE_TOP_RUN    ?= T22
+PICTURE_ENGINE_RUN ?= E7
 PICTURE_DIR        ?= doc/images
 PICTURE_WORK       ?= $(BUILD)/pictures
 
