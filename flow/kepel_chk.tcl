@@ -87,7 +87,11 @@ set repair_dont_use  {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 # ----------------------------------------------------------------------
 
 set clock_root             BUFx24_ASAP7_75t_L
-set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# No BUFx4 in the clock trees: on T22 the tree builder chained BUFx4 links of
+# about 50 ps each into the upper levels of some branches, which made the
+# commit unit's launch and capture branches part near the root with 60 ps
+# between them under the 5% derates (11 ps of common path credited back).
+set clock_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_layer            M5
 set clock_cluster_size     16
 set clock_cluster_diameter 30     ;# um
