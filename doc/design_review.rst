@@ -69,7 +69,7 @@ runs by their stage. Section 3 gives which of them pass.
      - assertion in the commit unit on every decision in every run, reached
        at its bound by ``+test=refusal`` (case F1), flat timing of the
        ``lst_`` and ``cmt_`` paths at the slow corner after routing
-       (+109.7 ps setup on E7 and T22)
+       (+148.7 ps setup on E7 and T23)
    * - DR-5
      - In objects of 300-byte records with one loose hit each, a 32-hit list
        covers 9,600 bytes, 94% of segments are refused and serial re-runs
@@ -238,8 +238,8 @@ abort length one too long (DR-2)                         ``+test=resets``
 =======================================================  ====================================================
 
 The checks below were run on the routed runs E6 and T15, again on E6
-and T20 where a figure names T20, and on E7 and T22 where a figure names
-T22 (runs/runs.rst).
+and T20 where a figure names T20, and on E7 and T23 where a figure names
+T23 (runs/runs.rst).
 
 - The scan shift simulation (DR-8, ``make scan-sim``) traced all 51 chains
   in the routed netlists, with the applied PLL divider off the chains, and
@@ -249,9 +249,10 @@ T22 (runs/runs.rst).
 - The four-state reset simulation (DR-7, ``make reset-sim``) holds the three
   resets for 100 ns and finds no control output unknown in the 5 us after.
 - Flat timing across the two levels (DR-4, ``make flat-timing``) gives
-  +109.7 ps of setup and +39.0 ps of hold through the ``lst_`` and ``cmt_``
-  ports on T22. Over every path it gives -10.2 ps of setup in the commit
-  unit (listed in signoff/pending) and +10.1 ps of hold.
+  +148.7 ps of setup and +39.8 ps of hold through the ``lst_`` and ``cmt_``
+  ports on T23. Over every path it gives -4.0 ps of setup in the commit
+  unit (listed in signoff/pending; the sign-off run S15 meets it) and
+  +10.6 ps of hold.
 - Static IR analysis with the bump feed points (DR-10, sign-off run S9)
   missed on T15: the top dropped 7.2% on VDD, 7.4% on VSS and 7.0% on
   ``VDDPLL``, against 2% each, and the engine 0.68% against 1% (runs S8

@@ -18,15 +18,15 @@ column. Each engine holds eight more SRAM macros. The fabric bridge abuts the
 south edge. The ports, streams and registers are specified in the Kepel-CHK
 interface specification, and the design in the Kepel-CHK specification.
 
-The figures in these notes come from the routed runs T22 (top) and E7
+The figures in these notes come from the routed runs T23 (top) and E7
 (engine), and each names the run or check that gave it. The block is not
 signed off, and section 10 lists what is open.
 
-.. figure:: images/kepel_chk_T22_layout.png
+.. figure:: images/kepel_chk_T23_layout.png
    :width: 600
-   :alt: Top level of run T22 with the routing hidden
+   :alt: Top level of run T23 with the routing hidden
 
-   Top level of run T22 with the routing hidden. The engines are blue, the
+   Top level of run T23 with the routing hidden. The engines are blue, the
    SRAMs green and the PLL white, in the purple band of its halo
    obstructions. The standard cells are grey.
 
@@ -117,36 +117,35 @@ The block takes two clocks, listed below. The core clock (709.2 ps in
 =======  =====  =======  =======  =================  ================
 Clock    Edge   func     shift    Setup uncertainty  Insertion, SS/FF
 =======  =====  =======  =======  =================  ================
-fab_clk  south  1.0 GHz  100 MHz  30 ps              385.5 / 246.6 ps
-ref_clk  north  100 MHz  100 MHz  25 ps              279.4 / 182.2 ps
+fab_clk  south  1.0 GHz  100 MHz  30 ps              353.4 / 225.4 ps
+ref_clk  north  100 MHz  100 MHz  25 ps              275.1 / 178.8 ps
 =======  =====  =======  =======  =================  ================
 
 The clocks are asynchronous to each other. Hold is checked with 8 ps of
 uncertainty. The insertion delay is the mean arrival at the block's own
-registers in run T22, with extracted parasitics, which the port budgets of
+registers in run T23, with extracted parasitics, which the port budgets of
 section 8.1 count from. The core clock in shift is ``ref_clk`` through the
 PLL bypass.
 
 The core clock tree starts at the PLL's ``CLKOUT``. Each engine's ``clk``
 pin is reached earlier than the top's registers by about the engine's own
 insertion delay, so that registers on both sides of the engine boundary
-are clocked together. The arrivals of runs T22 (top) and E7 (engine) are
+are clocked together. The arrivals of runs T23 (top) and E7 (engine) are
 listed below, as the mean with the skew in parentheses.
 
 ======================================  ======  ===============  ===============
 Sinks                                   Count   SS (ps)          FF (ps)
 ======================================  ======  ===============  ===============
-top registers, from ``CLKOUT``          21,851  486.7 (37.9)     295.8 (32.3)
-engine ``clk`` pins, from ``CLKOUT``    4       226.3 to 232.0   145.3 to 148.8
+top registers, from ``CLKOUT``          21,851  427.6 (19.8)     260.7 (18.6)
+engine ``clk`` pins, from ``CLKOUT``    4       176.7 to 183.6   113.6 to 116.8
 engine registers, from ``clk``          6,527   266.0 (14.9)     164.9 (13.8)
 ======================================  ======  ===============  ===============
 
-The engines' registers therefore arrive 5.6 to 11.3 ps after the top's
-mean at the slow corner, and 14.4 to 17.9 ps after it at the fast corner
-(``make clock-report``). The top's registers spread wider than in the
-run before (T20: 21.1 ps at the slow corner), because its timing repair
-may now also move the clocks of late registers on the commit unit's
-near miss.
+The engines' registers therefore arrive 15.1 to 22.1 ps after the top's
+mean at the slow corner, and 17.8 to 21.0 ps after it at the fast corner
+(``make clock-report``). The trees are built from BUFx8 and BUFx12f only:
+with BUFx4 links in their upper levels (run T22) the top's registers sat
+59 ps later and spread over 37.9 ps.
 
 The SDC also creates ``pll_lock`` on the PLL's ``LOCK`` pin, which only
 launches the bounded path into the lock synchronizer and has no meaning
@@ -235,7 +234,7 @@ the side band, where a column of 0.544 um M7 straps rises to the pad. The
 path is estimated at about 1.4 ohm, against the 3.5 ohm that 2% of 0.7 V
 allows at 4 mA.
 
-The supply bumps of the PLL in run T22 are listed below.
+The supply bumps of the PLL in run T23 are listed below.
 
 ======  ===================  ==========================  ======================================
 Supply  Bump centre (um)     Landing on M7 (um)          Joined to
@@ -247,7 +246,7 @@ VSS     (335.36, 377.64)     x 330.752 to 339.616,       the PLL pin (14 straps)
                                                          the halo
 ======  ===================  ==========================  ======================================
 
-The hand-off LEF of run T22 gives every M7 strap of the core grid as a pin
+The hand-off LEF of run T23 gives every M7 strap of the core grid as a pin
 of ``VDD`` or ``VSS``, and ``VDDPLL`` as the 14 M7 straps of its landing.
 The landing of the PLL's ground bump is not a pin of the LEF, because its
 path is joined to the core ``VSS`` grid. The drop analysis of sign-off feeds
@@ -264,7 +263,7 @@ the fabric bridge's order, west to east: for each byte ``k`` from 0 to 63,
 stream controls, the descriptor port, ``fab_clk`` and ``fab_rst_n``, from
 x = 2.268 um to 628.476 um. The bridge must keep the same order on its north
 edge. The north pins stand in the groups below, west to east, as placed in
-run T22. Each engine's 16 scan pins stand over the end of that engine which
+run T23. Each engine's 16 scan pins stand over the end of that engine which
 holds its own scan ports.
 
 =====================================================================  ===============
@@ -299,7 +298,7 @@ on M1 to M7 that meets the halo or the PLL, and every instance there, and
 fails on a net that is not on a PLL pin and on any instance. It accepts any
 shape of the PLL's own nets, which include the supply paths of section 5.
 
-On run T22 it finds the 14 nets of the PLL's pins and nothing else, and no
+On run T23 it finds the 14 nets of the PLL's pins and nothing else, and no
 instance. The twelve signal nets each have one or two M5 wires through the
 opening in front of their pin. ``VDDPLL`` and ``VSS`` have the M5, M6 and M7
 straps of their supply paths, with their via arrays. A scratch copy of the
@@ -309,14 +308,14 @@ and the buffer.
 
 Note that ``VSS`` is one of the PLL's own nets, so a core ``VSS`` strap in the
 halo would pass the check. The check reports every net that it finds, so such
-a strap would show in the list. On T22 the ``VSS`` shapes in the halo are
+a strap would show in the list. On T23 the ``VSS`` shapes in the halo are
 those of the PLL's ground path alone (two M5, ten M6 and 14 M7 straps).
 
-.. figure:: images/kepel_chk_T22_pll_halo.png
+.. figure:: images/kepel_chk_T23_pll_halo.png
    :width: 350
-   :alt: PLL and halo of run T22, signal routing shown
+   :alt: PLL and halo of run T23, signal routing shown
 
-   PLL and halo of run T22, signal routing shown and supply straps hidden.
+   PLL and halo of run T23, signal routing shown and supply straps hidden.
    The PLL is white, the halo obstructions purple.
 
 8. Timing and budgets
@@ -353,12 +352,12 @@ each mode is written after the constraints are read with that mode on the
 routed database with the tree built, so it names each budget's reference
 pin and needs no helper. Each one is then read in a fresh session in which
 sourcing the helper stops the session, and ``check_setup`` and the worst
-slack must equal those of the committed constraints. On runs T22 and E7
+slack must equal those of the committed constraints. On runs T23 and E7
 both levels pass in both modes (``make handoff-sdc``). ``check_setup`` on the
 top lists only the three reset ports without input delay and the unread
 address bits ``reg_addr[1:0]``, as it does with the committed constraints,
 and on the engine it lists nothing. The worst slack of the top at the slow
-corner is -10.25 ps for setup and 26.59 ps for hold in ``func``, the same
+corner is -3.99 ps for setup and 26.37 ps for hold in ``func``, the same
 with both sets of constraints. The SDC keeps the board drivers
 (``BUFx2_ASAP7_75t_R`` on every input) and loads (5 fF on every output).
 
@@ -383,39 +382,37 @@ Engine ports                        Outside share
 ``timing/budgets.rpt`` sets each share against the delay outside the engine
 in the flat run, which links the routed top with the four routed engines and
 both levels' SPEF, one session per mode and corner. The slow corner of the
-functional mode gave the figures below on runs T22 and E7, for the worst pin
+functional mode gave the figures below on runs T23 and E7, for the worst pin
 of each group over the four engines.
 
 ==================================  ======  =======  =======  ===========
 Engine ports                        Share   Outside  Margin   Flat setup
 ==================================  ======  =======  =======  ===========
-``seg_`` inputs                     425.5   392.0    33.5     88.0
-``cmt_`` inputs                     425.5   353.4    72.1     142.6
-``lst_`` outputs                    425.5   402.8    22.7     109.7
-``seg_release``, ``seg_left``       425.5   416.1    9.4      107.2
-``rst_n``                           283.7   277.7    6.0      70.1
-``scan_out``                        425.5   432.3    -6.8     43.4
+``seg_`` inputs                     425.5   373.4    52.1     111.5
+``cmt_`` inputs                     425.5   353.8    71.7     157.0
+``lst_`` outputs                    425.5   368.2    57.3     148.7
+``seg_release``, ``seg_left``       425.5   415.0    10.5     108.0
+``rst_n``                           283.7   274.3    9.4      74.9
+``scan_out``                        425.5   414.4    11.1     63.9
 ==================================  ======  =======  =======  ===========
 
 All figures are in ps. Every group is within its share at the fast corner
-and in the shift mode. At the slow corner one group, ``scan_out``, takes
-6.8 ps more than its share outside the engine, and its paths still meet
-the period because the engine's side leaves more than its own share
-unused. The flat setup slack is that of the worst path through the group.
-An engine rebuilt to use its whole inside share would fail these paths, so
-the share or the top's scan paths must change before the budget holds. On
-runs T20 and E6 three more groups were over (``seg_`` inputs by 18.0 ps,
-``lst_`` outputs by 8.3 ps, ``rst_n`` by 49.9 ps).
+and in the shift mode, and at the slow corner every group is within its
+share too, so an engine rebuilt to use its whole inside share keeps these
+paths. The flat setup slack is that of the worst path through the group.
+On runs T20 and E6 four groups were over their share (``seg_`` inputs by
+18.0 ps, ``lst_`` outputs by 8.3 ps, ``rst_n`` by 49.9 ps, ``scan_out`` by
+70.0 ps), and on T22 one (``scan_out``, 6.8 ps).
 
-Flat timing (``timing/flat_summary.rpt``) of runs T22 and E7 misses setup
-in the functional mode at the slow corner by 10.2 ps, with a total of
--245.2 ps over 74 endpoints. These are the commit unit's paths that the
+Flat timing (``timing/flat_summary.rpt``) of runs T23 and E7 misses setup
+in the functional mode at the slow corner by 4.0 ps, with a total of
+-17.0 ps over 11 endpoints. These are the commit unit's paths that the
 flow also reports on the top alone (section 10). Every path through an
 engine port meets, as the table above shows. Every other mode and corner
-meets setup, and the worst hold slack is 10.1 ps, at the fast corner in both
+meets setup, and the worst hold slack is 10.6 ps, at the fast corner in both
 modes. The PLL's ``DIV`` and ``BYPASS`` meet their 80 ps setup and 40 ps
 hold to ``REF`` at both corners, in the flat run and on the top alone, with
-21.7 ps of hold to spare at the fast corner (``DIV[1]``).
+18.9 ps of hold to spare at the fast corner (``DIV[1]``).
 
 9. Scan
 =======
@@ -423,7 +420,7 @@ hold to ``REF`` at both corners, in the flat run and on the top alone, with
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
 bypass the PLL, so every chain runs on the reference clock. The 51 chains
 map to the ports as below. Each chain holds flops of one clock domain only
-and needs no lockup latch. The flop counts are those of runs T22 and E7.
+and needs no lockup latch. The flop counts are those of runs T23 and E7.
 
 ========  ===============================================================  ==============================
 Chains    Flops                                                            Flops a chain
@@ -440,13 +437,13 @@ resets must stay asserted for at least their minimum length after it falls.
 10. Known limits
 ================
 
-The block is not signed off. Each open item stands in the project's pending
-list with its figure and cause, and the README gives the targets against the
-latest results. The engine has no open item (run S10 on E6). The open items
-of the top that concern integration are listed below. The pending list also
-holds the top's sign-off record, which does not. The static IR drop of T20
-passes in run S11: 1.93% on VDD, 1.84% on VSS and 1.14% on ``VDDPLL``,
-against 2% for each at the top.
+Both levels pass sign-off: the engine in run S13 on E7 and the top in
+run S15 on T23 (SIGNOFF PASS, setup +2.1 ps and hold +10.6 ps at the top).
+The static IR drop of T23 in S15 is 1.76% on VDD, 1.73% on VSS and 1.14%
+on ``VDDPLL``, against 2% for each at the top, on top of the engine's
+0.73% (S13). The items below stay open in the project's pending list and
+concern integration; the README gives the targets against the latest
+results.
 
 .. list-table::
    :header-rows: 1
@@ -454,22 +451,16 @@ against 2% for each at the top.
 
    * - Item
      - State
-   * - core clock setup
-     - -4.9 ps in the whole sign-off run of T20 (S11), on the commit unit's
-       ``last_copy`` paths; -11.5 ps on 196 endpoints from ``last_copy`` and
-       ``walk_hit_offset`` to ``last_copy``, ``last_cut``, ``stage_offset``
-       and ``state`` on the flow's extraction after the ECO stage and in
-       the flat run of T20 and E6 (TNS -679.2 ps). No path across an engine
-       port fails
-   * - partition budgets
-     - at the slow corner the top takes more than the outside share on four
-       engine port groups, by 18.0 ps (``seg_`` inputs), 8.3 ps (``lst_``
-       outputs), 49.9 ps (``rst_n``) and 70.0 ps (``scan_out``), though
-       every path across the boundary meets (section 8.3)
+   * - core clock setup on the flow's extraction
+     - the commit unit's paths from ``walk_hit_offset`` and ``last_copy``
+       to ``last_copy`` read -4.0 ps on 11 endpoints in the flow's final
+       report and in the flat run of T23 and E7 (TNS -17.0 ps), and meet
+       in the sign-off run, whose extraction reads them about 6 ps better.
+       No path across an engine port fails
    * - plain channels
      - the strips beside the PLL in the centre column leave 15.0 um
        without cells between the PLL and ``u_engine2``, over the 12 um
-       limit (run T20)
+       limit (run T23)
 
 The limits below are properties of the design and its models, and are not
 sign-off items.

@@ -48,6 +48,7 @@ macros. The records beside this file give cause and fix.
    E7     chk_engine  GDS             0.0        0.00        met       none      0          44,571       6,011       rail_vias.rst
    T21    kepel_chk   GDS             -23.0      -1.82       met       none      0          148,601      21,060      rail_vias.rst
    T22    kepel_chk   GDS             -10.2      -0.25       met       none      0          151,729      21,580      rail_vias.rst
+   T23    kepel_chk   GDS             -4.0       -0.02       met       none      0          151,864      21,599      rail_vias.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
@@ -77,6 +78,9 @@ The function runs of the sign-off command are listed in the table below.
    S10    chk_engine  whole, on E6             SIGNOFF PASS; 28 passed (gatesim with the built content)
    S11    kepel_chk   whole, on T20            FAIL; 26 passed, drc M4.W.3 failed, slack listed (below)
    S12    kepel_chk   gatesim, on T20          PASS; 24 of 24 with the bench of commit 8eba730
+   S13    chk_engine  whole, on E7             SIGNOFF PASS; 28 passed, drc included
+   S14    kepel_chk   whole, on T22            SIGNOFF OPEN; 29 passed, setup -3.4 ps listed
+   S15    kepel_chk   whole, on T23            SIGNOFF PASS; 30 passed, setup +2.1 ps
    =====  ==========  =======================  ===========================================
 
 The CI steps were run on a clean clone of commit 95d7b64 with an empty home
@@ -107,3 +111,25 @@ drc failed on rule M4.W.3 (2,879 markers, first at 463.30, 389.86 um),
 whose cause has not been looked into. The testbench changed while S11 ran,
 so its gate-level run was repeated on its own as S12 with the committed
 bench.
+
+The sign-off command's runs S13 to S15 read builds on this machine of
+commits 5a6c92c (E7), 1b7ecad (T22) and 3d06a77 (T23), whose layouts a
+clean clone rebuilt byte for byte (the CI steps below). S13, the engine's
+whole run on E7, passed in 26 minutes at five jobs. S14, the top's whole
+run on T22, passed every check but slack in 97 minutes at seven jobs, drc
+included (no marker beyond the stock rules in 512 windows); setup missed by
+3.4 ps on five commit unit endpoints (runs/rail_vias.rst, section 4). S15,
+the top's whole run on T23, passed all 30 checks in 82 minutes at eight
+jobs: setup +2.1 ps, hold +10.6 ps, static drop 1.76% on VDD, 1.73% on VSS
+and 1.14% on ``VDDPLL``, mutants 29 of 30 and 17 of 20 control, drc with no
+marker beyond the stock rules in 512 windows. Its figures replace S11's in
+runs/signoff.csv.
+
+The CI steps were run on a clean clone of commit 9647936 with an empty
+home folder: 18 passed and 0 failed in 30 minutes, and the routed DEFs of
+both levels were byte for byte those of runs E7 and T22.
+
+The CI steps on a clean clone of commit 3d06a77 passed 18 of 18 in 30
+minutes, and its routed DEFs were byte for byte those of runs E7 and
+T23.
+
