@@ -44,6 +44,61 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $detached]"
 
 # ----------------------------------------------------------------------
+# Register tree behind a trunk buffer
+# ----------------------------------------------------------------------
+
+# Hardened blocks take their clock early by their own insertion delay.
+# In one tree the registers' branches carry that extra delay below the
+# point where they part, so the 5% derate acts on it between launch and
+# capture. Behind a buffer of their own, the registers share it on the
+# trunk instead, where the tree builder balances them against the blocks.
+if {[info exists register_tree_cell] && $register_tree_cell ne ""} {
+    set trunk_master [[ord::get_db] findMaster $register_tree_cell]
+    set trunk_count 0
+    foreach net [$block getNets] {
+        set block_pins 0
+        set clock_pins 0
+        set moved {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                incr block_pins
+            } else {
+                lappend moved $iterm
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    incr clock_pins
+                }
+            }
+        }
+        if {$block_pins == 0 || $clock_pins < 2} {
+            continue
+        }
+        incr trunk_count
+        set buffer [odb::dbInst_create $block $trunk_master register_trunk_$trunk_count]
+        set trunk_net [odb::dbNet_create $block register_trunk_net_$trunk_count]
+        $trunk_net setSigType CLOCK
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $moved {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $iterm disconnect
+            $iterm connect $trunk_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $trunk_net
+        $buffer setLocation [expr {int($sum_x / [llength $moved])}] [expr {int($sum_y / [llength $moved])}]
+        $buffer setPlacementStatus PLACED
+        puts [format "%s: %d block clock pins stay on the trunk, %d register pins behind %s" \
+            [$net getName] $block_pins [llength $moved] [$buffer getName]]
+    }
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------
 
@@ -132,6 +187,25 @@ foreach entry $detached {
         [[$iterm getMTerm] getName] [$buffer getName] [$parent getName]]
 }
 detailed_placement
+
+# Early registers
+if {![info exists early_clock_registers]} {
+    set early_clock_registers {}
+}
+foreach pattern $early_clock_registers {
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        set leaf_net [$iterm getNet]
+        set leaf_driver [[$leaf_net getFirstOutput] getInst]
+        set parent_net [[$leaf_driver findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $parent_net
+        puts [format "%s/CLK moved from %s up to %s" [$inst getName] [$leaf_net getName] [$parent_net getName]]
+    }
+}
 
 # ----------------------------------------------------------------------
 # Port budgets against the built tree, then repair

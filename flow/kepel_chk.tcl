@@ -31,7 +31,7 @@ set site            asap7sc7p5t
 set macro_halo      2.16
 set tap_distance    25
 set engine_channel  12.0
-set centre_column   60.0
+set centre_column   52.0     ;# PLL and halo 50 um, so 11 um plain channels beside them
 set pll_halo        10.0
 set fifo_row_y      12.0     ;# above the port registers
 set ring_row_gap    10.8     ;# a plain channel, at most 12 um
@@ -93,6 +93,13 @@ set clock_root             BUFx24_ASAP7_75t_L
 # between them under the 5% derates (11 ps of common path credited back).
 set clock_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_layer            M5
+# The registers' tree hangs behind a buffer of its own, so that the engines'
+# early clock pins and the registers' later tree part on the trunk
+set register_tree_cell     BUFx24_ASAP7_75t_L
+# The core reset synchronizer's last stage drives every engine's rst_n,
+# whose outside share is only 40% of the period: it is clocked from one
+# level up the tree, about 40 ps ahead of the other registers.
+set early_clock_registers  {u_clkrst.u_core_path_rst.rst_n*}
 set clock_cluster_size     16
 set clock_cluster_diameter 30     ;# um
 set clock_max_skew         20     ;# ps, so that the tree spends no skew on paths
