@@ -197,6 +197,70 @@ runs by their stage. Section 3 gives which of them pass.
        first cycle after it), ``+test=framing`` (a tail without ``in_first``
        after a fabric reset is dropped)
 
+1.1 Review of the centre column and the clock trunk
+---------------------------------------------------
+
+The 52 um centre column and the core clock trunk (specification, sections 9,
+10.1 and 11.3) changed the floorplan and the clock structure after the
+layout had been routed. A reviewer who had no part in the change reviewed
+it from the requirements and the specification alone. The faults found are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C-1
+     - The specification said the column leaves 11 um beside the PLL. Only
+       1 um of rows is open there, and 10 um is halo. "Plain channel" was
+       not defined, so the 52 um column below the halo could be read as a
+       plain channel too.
+     - medium
+     - The definition and the 1 um strip are stated. The column below the
+       halo holds the register block, clock root and synchronizers.
+     - floorplan check, every pair of macros (run T26: 15 plain channels,
+       the widest 11.2 um), router with no violation on T26
+   * - C-2
+     - The early reset stage launches about 40 ps ahead of the registers
+       that it drives, and the engine was closed for hold against a 0 ps
+       outside minimum delay on ``rst_n``.
+     - medium
+     - Hold measured at the fast corner on T26: at least 107 ps at the
+       engines' ``rst_n``, 72 ps at the stage's other loads, 143 ps of
+       removal at the top's registers.
+     - ``make flat-timing``, ``make budgets`` (hold column)
+   * - C-3
+     - A stage meant to be early breaks the 20 ps skew bound, and the repair
+       of the routed tree could undo it.
+     - medium
+     - The stage is moved after the tree is built. On T26 it is clocked
+       39 ps ahead of the synchronizer's first stage after routing.
+     - runs/clock_trunk.rst, section 4
+   * - C-4
+     - The specification claimed that ``DIV`` and ``BYPASS`` meet their
+       40 ps hold to ``REF`` because of the 10 ns period, which bears only
+       on setup.
+     - medium
+     - Statement corrected; hold is measured at both corners.
+     - ``make pll-timing`` (21.1 ps beyond 40 ps on T26)
+   * - C-5
+     - The core height did not follow from the stated rounding (620.35 /
+       1.6 = 387.72 um, not 388.80 um).
+     - low
+     - The rounding steps (0.432 um across, 2.16 um up) are stated.
+     - floorplan report of T26
+   * - C-6
+     - Section 8 listed ``scan_in[49:0]`` and ``scan_out[49:0]``, against
+       51 chains.
+     - low
+     - Corrected to ``[50:0]``, as in the RTL.
+     - none needed
+
 2. Checked and found sound
 ==========================
 
@@ -238,8 +302,8 @@ abort length one too long (DR-2)                         ``+test=resets``
 =======================================================  ====================================================
 
 The checks below were run on the routed runs E6 and T15, again on E6
-and T20 where a figure names T20, and on E7 and T23 where a figure names
-T23 (runs/runs.rst).
+and T20 where a figure names T20, and on E7 and T26 where a figure names
+T26 (runs/runs.rst).
 
 - The scan shift simulation (DR-8, ``make scan-sim``) traced all 51 chains
   in the routed netlists, with the applied PLL divider off the chains, and
@@ -249,10 +313,10 @@ T23 (runs/runs.rst).
 - The four-state reset simulation (DR-7, ``make reset-sim``) holds the three
   resets for 100 ns and finds no control output unknown in the 5 us after.
 - Flat timing across the two levels (DR-4, ``make flat-timing``) gives
-  +148.7 ps of setup and +39.8 ps of hold through the ``lst_`` and ``cmt_``
-  ports on T23. Over every path it gives -4.0 ps of setup in the commit
-  unit (listed in signoff/pending; the sign-off run S15 meets it) and
-  +10.6 ps of hold.
+  +135.0 ps of setup and +33.9 ps of hold through the ``lst_`` and ``cmt_``
+  ports on T26. Over every path it gives +7.6 ps of setup and +5.2 ps of
+  hold. On T23 the commit unit had missed setup by 4.0 ps, which the core
+  clock trunk removed (runs/clock_trunk.rst).
 - Static IR analysis with the bump feed points (DR-10, sign-off run S9)
   missed on T15: the top dropped 7.2% on VDD, 7.4% on VSS and 7.0% on
   ``VDDPLL``, against 2% each, and the engine 0.68% against 1% (runs S8

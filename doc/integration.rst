@@ -9,24 +9,25 @@ Kepel-CHK integration notes
 1. Block
 ========
 
-Kepel-CHK is a hard block of 630.72 x 395.28 um in ASAP7 (core 628.56 x
-393.12 um), routed on M1 to M7 with its long edge to the south. It contains
+Kepel-CHK is a hard block of 622.51 x 390.96 um in ASAP7 (core 620.35 x
+388.80 um), routed on M1 to M7 with its long edge to the south. It contains
 four copies of the engine partition ``chk_engine`` (136.08 x 196.56 um, M1 to
 M6) in a row across the north, 26 SRAM macros of its own in the FIFO and ring
-rows along the south, and the PLL ``chk_pll`` at the north edge of the centre
-column. Each engine holds eight more SRAM macros. The fabric bridge abuts the
-south edge. The ports, streams and registers are specified in the Kepel-CHK
-interface specification, and the design in the Kepel-CHK specification.
+rows along the south, and the PLL ``chk_pll`` at the north edge of the 52 um
+centre column between the second and third engines. Each engine holds eight
+more SRAM macros. The fabric bridge abuts the south edge. The ports, streams
+and registers are specified in the Kepel-CHK interface specification, and
+the design in the Kepel-CHK specification.
 
-The figures in these notes come from the routed runs T23 (top) and E7
+The figures in these notes come from the routed runs T26 (top) and E7
 (engine), and each names the run or check that gave it. The block is not
 signed off, and section 10 lists what is open.
 
-.. figure:: images/kepel_chk_T23_layout.png
+.. figure:: images/kepel_chk_T26_layout.png
    :width: 600
-   :alt: Top level of run T23 with the routing hidden
+   :alt: Top level of run T26 with the routing hidden
 
-   Top level of run T23 with the routing hidden. The engines are blue, the
+   Top level of run T26 with the routing hidden. The engines are blue, the
    SRAMs green and the PLL white, in the purple band of its halo
    obstructions. The standard cells are grey.
 
@@ -117,35 +118,53 @@ The block takes two clocks, listed below. The core clock (709.2 ps in
 =======  =====  =======  =======  =================  ================
 Clock    Edge   func     shift    Setup uncertainty  Insertion, SS/FF
 =======  =====  =======  =======  =================  ================
-fab_clk  south  1.0 GHz  100 MHz  30 ps              353.4 / 225.4 ps
-ref_clk  north  100 MHz  100 MHz  25 ps              275.1 / 178.8 ps
+fab_clk  south  1.0 GHz  100 MHz  30 ps              405.7 / 254.3 ps
+ref_clk  north  100 MHz  100 MHz  25 ps              317.2 / 206.9 ps
 =======  =====  =======  =======  =================  ================
 
 The clocks are asynchronous to each other. Hold is checked with 8 ps of
 uncertainty. The insertion delay is the mean arrival at the block's own
-registers in run T23, with extracted parasitics, which the port budgets of
+registers in run T26, with extracted parasitics, which the port budgets of
 section 8.1 count from. The core clock in shift is ``ref_clk`` through the
 PLL bypass.
 
 The core clock tree starts at the PLL's ``CLKOUT``. Each engine's ``clk``
 pin is reached earlier than the top's registers by about the engine's own
 insertion delay, so that registers on both sides of the engine boundary
-are clocked together. The arrivals of runs T23 (top) and E7 (engine) are
+are clocked together. The arrivals of runs T26 (top) and E7 (engine) are
 listed below, as the mean with the skew in parentheses.
 
 ======================================  ======  ===============  ===============
 Sinks                                   Count   SS (ps)          FF (ps)
 ======================================  ======  ===============  ===============
-top registers, from ``CLKOUT``          21,851  427.6 (19.8)     260.7 (18.6)
-engine ``clk`` pins, from ``CLKOUT``    4       176.7 to 183.6   113.6 to 116.8
+top registers, from ``CLKOUT``          21,851  448.2 (39.3)     276.2 (26.4)
+engine ``clk`` pins, from ``CLKOUT``    4       161.6 to 184.0   106.2 to 115.3
 engine registers, from ``clk``          6,527   266.0 (14.9)     164.9 (13.8)
 ======================================  ======  ===============  ===============
 
-The engines' registers therefore arrive 15.1 to 22.1 ps after the top's
-mean at the slow corner, and 17.8 to 21.0 ps after it at the fast corner
-(``make clock-report``). The trees are built from BUFx8 and BUFx12f only:
-with BUFx4 links in their upper levels (run T22) the top's registers sat
-59 ps later and spread over 37.9 ps.
+The engines' registers therefore arrive between 20.6 ps before and 1.8 ps
+after the top's mean at the slow corner, and between 5.1 ps before and
+4.0 ps after it at the fast corner (``make clock-report``).
+
+The top's registers of each clock that also reaches an engine or the PLL
+hang behind a trunk buffer of their own, inserted before the tree is built.
+The 21,851 core registers are driven from ``register_trunk_1`` and the 403
+reference registers from ``register_trunk_2``, while the engines' ``clk``
+pins and the PLL's ``REF`` pin stay on the trunk. The tree builder balances
+each trunk buffer against those pins. On T26 the clock stage also copied
+``register_trunk_1`` once (``clone_1_register_trunk_1``), and each copy
+drives half of the core register tree. Launch and capture of a path
+between the top's registers therefore share the trunk, and within one half
+the upper levels of the tree too, and the 5% derates count only on the
+branches below the point where they part. The last stage of the core reset synchronizer
+(``u_clkrst.u_core_path_rst.rst_n``) is clocked from one level up the
+tree, ahead of the other registers, so that the engines' ``rst_n`` stays
+within its 40% outside share (section 8.3).
+
+The trunk buffers and the root buffers are BUFx24, and the trees are
+otherwise built from BUFx8 and BUFx12f. BUFx4 is not used, because its
+links in the upper levels of run T22 put the top's registers 59 ps later
+than in run T23.
 
 The SDC also creates ``pll_lock`` on the PLL's ``LOCK`` pin, which only
 launches the bounded path into the lock synchronizer and has no meaning
@@ -214,7 +233,7 @@ VDDPLL  0.7 V    one bump of its own over the west side of the PLL halo, 4 mA
 ======  =======  =================================================================
 
 The bump grid has 16 columns and 10 rows, centred on the die, with the
-first pad centred at (15.36, 17.64) um from the die's lower left corner.
+first pad centred at (11.256, 15.48) um from the die's lower left corner.
 With rows and columns counted from 0 at that corner, a pad is VDD where its
 row and column numbers add up to an even number and VSS otherwise. The two
 sites beside the PLL, columns 7 and 8 of row 9, are given to the PLL's
@@ -226,7 +245,7 @@ the PLL pins. The drop in the package and the bumps is outside these
 shares and must be budgeted by the integrator.
 
 The PLL's ``VDDPLL`` and ``VSS`` pins are M5 shapes 2 um inside its
-south-west and south-east corners (``VDDPLL`` at x = 302.256 to 303.240 um).
+south-west and south-east corners (``VDDPLL`` at x = 298.368 to 299.352 um).
 Each supply runs through the halo to a bump of its own over the halo's side
 band next to its pin. The pin's M5 runs down over ten M6 straps of 0.544 um
 on a 0.64 um pitch in the halo's south band. These straps run sideways into
@@ -234,19 +253,19 @@ the side band, where a column of 0.544 um M7 straps rises to the pad. The
 path is estimated at about 1.4 ohm, against the 3.5 ohm that 2% of 0.7 V
 allows at 4 mA.
 
-The supply bumps of the PLL in run T23 are listed below.
+The supply bumps of the PLL in run T26 are listed below.
 
 ======  ===================  ==========================  ======================================
 Supply  Bump centre (um)     Landing on M7 (um)          Joined to
 ======  ===================  ==========================  ======================================
-VDDPLL  (295.36, 377.64)     x 290.752 to 299.616,       the PLL pin only (14 straps)
-                             y 369.64 to 385.64
-VSS     (335.36, 377.64)     x 330.752 to 339.616,       the PLL pin (14 straps) and, through
-                             y 369.64 to 385.64          M5, the first VSS strap of M6 below
+VDDPLL  (291.256, 375.48)    x 286.912 to 295.776,       the PLL pin only (14 straps)
+                             y 367.48 to 383.48
+VSS     (331.256, 375.48)    x 326.912 to 335.776,       the PLL pin (14 straps) and, through
+                             y 367.48 to 383.48          M5, the first VSS strap of M6 below
                                                          the halo
 ======  ===================  ==========================  ======================================
 
-The hand-off LEF of run T23 gives every M7 strap of the core grid as a pin
+The hand-off LEF of run T26 gives every M7 strap of the core grid as a pin
 of ``VDD`` or ``VSS``, and ``VDDPLL`` as the 14 M7 straps of its landing.
 The landing of the PLL's ground bump is not a pin of the LEF, because its
 path is joined to the core ``VSS`` grid. The drop analysis of sign-off feeds
@@ -261,9 +280,9 @@ The block has 1,225 pins on the south edge (M5) and 182 on the north edge
 the fabric bridge's order, west to east: for each byte ``k`` from 0 to 63,
 ``in_data[8k+7:8k]``, ``out_data[8k+7:8k]`` and ``out_cut[k]``, then the
 stream controls, the descriptor port, ``fab_clk`` and ``fab_rst_n``, from
-x = 2.268 um to 628.476 um. The bridge must keep the same order on its north
+x = 2.268 um to 620.268 um. The bridge must keep the same order on its north
 edge. The north pins stand in the groups below, west to east, as placed in
-run T23. Each engine's 16 scan pins stand over the end of that engine which
+run T26. Each engine's 16 scan pins stand over the end of that engine which
 holds its own scan ports.
 
 =====================================================================  ===============
@@ -275,9 +294,9 @@ chains 0 to 7 (``u_engine0``)                                          3.5 to 41
 ``reg_rdata``
 ``core_rst_n``, ``ref_rst_n``, ``ref_clk``                             144.5 to 146.5
 chains 8 to 15 (``u_engine1``)                                         151.3 to 188.8
-chains 16 to 23 (``u_engine2``)                                        441.6 to 479.0
-chains 41 to 50                                                        497.6 to 582.2
-chains 24 to 31 (``u_engine3``)                                        589.7 to 627.2
+chains 16 to 23 (``u_engine2``)                                        433.7 to 471.2
+chains 41 to 50                                                        489.4 to 574.0
+chains 24 to 31 (``u_engine3``)                                        581.5 to 619.0
 =====================================================================  ===============
 
 Each chain has its ``scan_in`` pin west of its ``scan_out`` pin.
@@ -286,19 +305,24 @@ Each chain has its ``scan_in`` pin west of its ``scan_out`` pin.
 ===============
 
 The PLL (``u_clkrst.u_pll``, 30 x 30 um, pins on its south side) sits at the
-north edge of the centre column, at x = 300.24 to 330.24 um and y = 364.2 to
-394.2 um. A halo of 10 um around it, up to the die edge on the north, holds no
-cell, and on M1 to M7 no shape of any net but those on the PLL's own pins
-(``REF``, ``CLKOUT``, ``LOCK``, ``BYPASS``, ``DIV[7:0]``) and its supplies
-(``VDDPLL``, ``VSS``). The PLL's signal wires enter the halo on M5 through
-openings in front of each pin.
+north edge of the centre column, at x = 296.352 to 326.352 um and
+y = 359.88 to 389.88 um. A halo of 10 um around it, up to the die edge on the
+north, holds no cell, and on M1 to M7 no shape of any net but those on the
+PLL's own pins (``REF``, ``CLKOUT``, ``LOCK``, ``BYPASS``, ``DIV[7:0]``) and
+its supplies (``VDDPLL``, ``VSS``). The PLL's signal wires enter the halo on
+M5 through openings in front of each pin.
+
+The centre column is 52 um wide, so about 1 um of rows is left on each side
+between the halo and the engines. The plain channels beside the PLL are
+therefore 11.2 um wide, within the 12 um of the specification (layout
+targets of run T26).
 
 ``make pll-halo`` lists, by net, every wire, via, special wire and pin shape
 on M1 to M7 that meets the halo or the PLL, and every instance there, and
 fails on a net that is not on a PLL pin and on any instance. It accepts any
 shape of the PLL's own nets, which include the supply paths of section 5.
 
-On run T23 it finds the 14 nets of the PLL's pins and nothing else, and no
+On run T26 it finds the 14 nets of the PLL's pins and nothing else, and no
 instance. The twelve signal nets each have one or two M5 wires through the
 opening in front of their pin. ``VDDPLL`` and ``VSS`` have the M5, M6 and M7
 straps of their supply paths, with their via arrays. A scratch copy of the
@@ -308,14 +332,14 @@ and the buffer.
 
 Note that ``VSS`` is one of the PLL's own nets, so a core ``VSS`` strap in the
 halo would pass the check. The check reports every net that it finds, so such
-a strap would show in the list. On T23 the ``VSS`` shapes in the halo are
+a strap would show in the list. On T26 the ``VSS`` shapes in the halo are
 those of the PLL's ground path alone (two M5, ten M6 and 14 M7 straps).
 
-.. figure:: images/kepel_chk_T23_pll_halo.png
+.. figure:: images/kepel_chk_T26_pll_halo.png
    :width: 350
-   :alt: PLL and halo of run T23, signal routing shown
+   :alt: PLL and halo of run T26, signal routing shown
 
-   PLL and halo of run T23, signal routing shown and supply straps hidden.
+   PLL and halo of run T26, signal routing shown and supply straps hidden.
    The PLL is white, the halo obstructions purple.
 
 8. Timing and budgets
@@ -352,12 +376,12 @@ each mode is written after the constraints are read with that mode on the
 routed database with the tree built, so it names each budget's reference
 pin and needs no helper. Each one is then read in a fresh session in which
 sourcing the helper stops the session, and ``check_setup`` and the worst
-slack must equal those of the committed constraints. On runs T23 and E7
+slack must equal those of the committed constraints. On runs T26 and E7
 both levels pass in both modes (``make handoff-sdc``). ``check_setup`` on the
 top lists only the three reset ports without input delay and the unread
 address bits ``reg_addr[1:0]``, as it does with the committed constraints,
 and on the engine it lists nothing. The worst slack of the top at the slow
-corner is -3.99 ps for setup and 26.37 ps for hold in ``func``, the same
+corner is 10.48 ps for setup and 27.86 ps for hold in ``func``, the same
 with both sets of constraints. The SDC keeps the board drivers
 (``BUFx2_ASAP7_75t_R`` on every input) and loads (5 fF on every output).
 
@@ -382,18 +406,18 @@ Engine ports                        Outside share
 ``timing/budgets.rpt`` sets each share against the delay outside the engine
 in the flat run, which links the routed top with the four routed engines and
 both levels' SPEF, one session per mode and corner. The slow corner of the
-functional mode gave the figures below on runs T23 and E7, for the worst pin
+functional mode gave the figures below on runs T26 and E7, for the worst pin
 of each group over the four engines.
 
 ==================================  ======  =======  =======  ===========
 Engine ports                        Share   Outside  Margin   Flat setup
 ==================================  ======  =======  =======  ===========
-``seg_`` inputs                     425.5   373.4    52.1     111.5
-``cmt_`` inputs                     425.5   353.8    71.7     157.0
-``lst_`` outputs                    425.5   368.2    57.3     148.7
-``seg_release``, ``seg_left``       425.5   415.0    10.5     108.0
-``rst_n``                           283.7   274.3    9.4      74.9
-``scan_out``                        425.5   414.4    11.1     63.9
+``seg_`` inputs                     425.5   389.9    35.6     106.5
+``cmt_`` inputs                     425.5   371.2    54.3     135.0
+``lst_`` outputs                    425.5   372.2    53.3     143.0
+``seg_release``, ``seg_left``       425.5   386.3    39.2     143.0
+``rst_n``                           283.7   282.6    1.1      69.2
+``scan_out``                        425.5   425.1    0.4      90.5
 ==================================  ======  =======  =======  ===========
 
 All figures are in ps. Every group is within its share at the fast corner
@@ -402,17 +426,17 @@ share too, so an engine rebuilt to use its whole inside share keeps these
 paths. The flat setup slack is that of the worst path through the group.
 On runs T20 and E6 four groups were over their share (``seg_`` inputs by
 18.0 ps, ``lst_`` outputs by 8.3 ps, ``rst_n`` by 49.9 ps, ``scan_out`` by
-70.0 ps), and on T22 one (``scan_out``, 6.8 ps).
+70.0 ps), on T22 one (``scan_out``, 6.8 ps), and on T25 one (``rst_n``,
+10.0 ps), which the early reset stage of section 3 brought back within its
+share.
 
-Flat timing (``timing/flat_summary.rpt``) of runs T23 and E7 misses setup
-in the functional mode at the slow corner by 4.0 ps, with a total of
--17.0 ps over 11 endpoints. These are the commit unit's paths that the
-flow also reports on the top alone (section 10). Every path through an
-engine port meets, as the table above shows. Every other mode and corner
-meets setup, and the worst hold slack is 10.6 ps, at the fast corner in both
-modes. The PLL's ``DIV`` and ``BYPASS`` meet their 80 ps setup and 40 ps
-hold to ``REF`` at both corners, in the flat run and on the top alone, with
-18.9 ps of hold to spare at the fast corner (``DIV[1]``).
+Flat timing (``timing/flat_summary.rpt``) of runs T26 and E7 meets setup
+and hold in both modes at both corners. The worst setup slack is 7.6 ps, in
+the functional mode at the slow corner, and the worst hold slack is 5.2 ps,
+at the fast corner in both modes. The PLL's ``DIV`` and ``BYPASS`` meet
+their 80 ps setup and 40 ps hold to ``REF`` at both corners, in the flat
+run and on the top alone, with 21.1 ps of hold to spare at the fast corner
+(``DIV[6]``).
 
 9. Scan
 =======
@@ -420,7 +444,7 @@ hold to ``REF`` at both corners, in the flat run and on the top alone, with
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
 bypass the PLL, so every chain runs on the reference clock. The 51 chains
 map to the ports as below. Each chain holds flops of one clock domain only
-and needs no lockup latch. The flop counts are those of runs T23 and E7.
+and needs no lockup latch. The flop counts are those of runs T26 and E7.
 
 ========  ===============================================================  ==============================
 Chains    Flops                                                            Flops a chain
@@ -437,33 +461,17 @@ resets must stay asserted for at least their minimum length after it falls.
 10. Known limits
 ================
 
-Both levels pass sign-off: the engine in run S13 on E7 and the top in
-run S15 on T23 (SIGNOFF PASS, setup +2.1 ps and hold +10.6 ps at the top).
-The static IR drop of T23 in S15 is 1.76% on VDD, 1.73% on VSS and 1.14%
-on ``VDDPLL``, against 2% for each at the top, on top of the engine's
-0.73% (S13). The items below stay open in the project's pending list and
-concern integration; the README gives the targets against the latest
+The engine passes sign-off in run S13 on E7. The top passed sign-off in
+run S15 on T23, an earlier layout than T26 (SIGNOFF PASS, setup +2.1 ps
+and hold +10.6 ps at the top), and the sign-off command has not yet been
+run on T26. The static IR drop of T23 in run S15 is 1.76% on VDD, 1.73% on
+VSS and 1.14% on ``VDDPLL``, against 2% for each at the top, on top of the
+engine's 0.73% (S13 on E7). On runs T26 and E7 the project's pending list
+holds no open item. The README gives the targets against the latest
 results.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - State
-   * - core clock setup on the flow's extraction
-     - the commit unit's paths from ``walk_hit_offset`` and ``last_copy``
-       to ``last_copy`` read -4.0 ps on 11 endpoints in the flow's final
-       report and in the flat run of T23 and E7 (TNS -17.0 ps), and meet
-       in the sign-off run, whose extraction reads them about 6 ps better.
-       No path across an engine port fails
-   * - plain channels
-     - the strips beside the PLL in the centre column leave 15.0 um
-       without cells between the PLL and ``u_engine2``, over the 12 um
-       limit (run T23)
-
-The limits below are properties of the design and its models, and are not
-sign-off items.
+The limits that remain are properties of the design and its models, not
+sign-off items. They are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ BUILD ?= build
 
 # The runs of runs/runs.rst that built the routed levels in BUILD. They
 # name the pictures, so set them whenever the build changes.
-PICTURE_TOP_RUN    ?= T23
+PICTURE_TOP_RUN    ?= T26
 PICTURE_ENGINE_RUN ?= E7
 PICTURE_DIR        ?= doc/images
 PICTURE_WORK       ?= $(BUILD)/pictures

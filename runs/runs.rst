@@ -49,6 +49,9 @@ macros. The records beside this file give cause and fix.
    T21    kepel_chk   GDS             -23.0      -1.82       met       none      0          148,601      21,060      rail_vias.rst
    T22    kepel_chk   GDS             -10.2      -0.25       met       none      0          151,729      21,580      rail_vias.rst
    T23    kepel_chk   GDS             -4.0       -0.02       met       none      0          151,864      21,599      rail_vias.rst
+   T24    kepel_chk   GDS             -14.7      -0.41       met       not kept  not kept   151,925      21,577      clock_trunk.rst
+   T25    kepel_chk   GDS             0.0        0.00        met       not kept  not kept   153,962      21,569      clock_trunk.rst
+   T26    kepel_chk   GDS             0.0        0.00        met       none      0          152,197      21,665      clock_trunk.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
