@@ -19,17 +19,17 @@ kepel_chk,bench_bytes_per_kcycle,44927
 kepel_chk,bench_cycles,36873
 kepel_chk,bench_positions,16
 kepel_chk,bytes_per_kcycle_per_position,2807.94
-kepel_chk,cell_area_um2,21599.3
-kepel_chk,core_area_um2,247100
-kepel_chk,die_area_um2,249311
-kepel_chk,die_aspect,1.59563
+kepel_chk,cell_area_um2,21665
+kepel_chk,core_area_um2,241193
+kepel_chk,die_area_um2,243377
+kepel_chk,die_aspect,1.59227
 kepel_chk,excepted_endpoints,2032
 kepel_chk,exceptions,18
-kepel_chk,hold_slack_ns,0.010647
+kepel_chk,hold_slack_ns,0.001269
 kepel_chk,max_delays_ns,0.709
 kepel_chk,period_ns,10
 kepel_chk,power_mw,645.015
-kepel_chk,setup_slack_ns,0.002107
+kepel_chk,setup_slack_ns,0.016651
 kepel_chk,synth_cells,90701
 kepel_chk,timed_endpoints,114876
-kepel_chk,wire_length_um,1.8505e+06
+kepel_chk,wire_length_um,1.80959e+06
