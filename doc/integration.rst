@@ -20,8 +20,9 @@ and registers are specified in the Kepel-CHK interface specification, and
 the design in the Kepel-CHK specification.
 
 The figures in these notes come from the routed runs T26 (top) and E7
-(engine), and each names the run or check that gave it. The block is not
-signed off, and section 10 lists what is open.
+(engine), and each names the run or check that gave it. Both levels are
+signed off (runs S19 and S20) but not yet released, and section 10 lists
+the known limits.
 
 .. figure:: images/kepel_chk_T26_layout.png
    :width: 600
@@ -461,14 +462,13 @@ resets must stay asserted for at least their minimum length after it falls.
 10. Known limits
 ================
 
-The engine passes sign-off in run S13 on E7. The top passed sign-off in
-run S15 on T23, an earlier layout than T26 (SIGNOFF PASS, setup +2.1 ps
-and hold +10.6 ps at the top), and the sign-off command has not yet been
-run on T26. The static IR drop of T23 in run S15 is 1.76% on VDD, 1.73% on
-VSS and 1.14% on ``VDDPLL``, against 2% for each at the top, on top of the
-engine's 0.73% (S13 on E7). On runs T26 and E7 the project's pending list
-holds no open item. The README gives the targets against the latest
-results.
+One ``make signoff`` on a clean checkout rebuilt E7 and T26 and gave
+SIGNOFF PASS on the engine (run S19) and on the top (run S20, setup
++16.7 ps and hold +1.3 ps at the top), and every one of the project's own
+scripts passed. The static IR drop of T26 in run S20 is 1.72% on VDD,
+1.76% on VSS and 1.19% on ``VDDPLL``, against 2% for each at the top, on
+top of the engine's 0.73% (S19 on E7). The project's pending list holds no
+open item. The README gives the targets against the latest results.
 
 The limits that remain are properties of the design and its models, not
 sign-off items. They are listed below.

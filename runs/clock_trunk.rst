@@ -119,5 +119,31 @@ drives half of the core registers' tree.
 ===================
 
 The routing overflow and the router's violation counts of T24 and T25
-were not kept. The sign-off command has not yet been run on T26 when this
-record was written.
+were not kept. T24 and T25 had no sign-off run. T26 passed the whole
+sign-off runs of ``make signoff`` (S20, setup +16.7 ps, hold +1.3 ps,
+runs/runs.rst).
+
+7. Sign-off of T26
+==================
+
+The ``make signoff`` run on a clean checkout of commit 0cdcb7b rebuilt T26
+byte for byte and signed it off (run S20). The lines below are taken from
+its output, with the timing and drop items read from its report.
+
+::
+
+   PASS  slack        48 of 48 items passed
+         0.016651 ns (at least 0), u_commit.walk_hit_offset[75] to u_commit.stage_offset[5]
+         0.022276 ns (at least 0), u_egress.skid_word[142] to u_egress.skid_word[129]/SI
+   PASS  ir           3 of 3 items passed
+         1.72 % (at most 2), 12 mV at u_ingress.g_ram[7].u_ram.u_macro
+         1.1896 % (at most 2), 8.33 mV at u_clkrst.u_pll
+         1.7601 % (at most 2), 12.3 mV at rebuffer109806
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS kepel_chk: 30 passed; not applicable: lock, frozen, antenna, faults
+   make signoff passed
+
+The second slack line is the worst hold path at the slow corner. At the
+fast corner the same path keeps 1.3 ps of hold, the report's hold figure.
