@@ -90,6 +90,7 @@ The function runs of the sign-off command are listed in the table below.
    S18    kepel_chk   power, ir, on T26        stopped; the engines again drew no current
    S19    chk_engine  whole, on E7, clean      SIGNOFF PASS; 28 passed (``make signoff``)
    S20    kepel_chk   whole, on T26, clean     SIGNOFF PASS; 30 passed, setup +16.7 ps, hold +1.3 ps
+   S21    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit 0cdcb7b
    =====  ==========  =======================  ===========================================
 
 The CI steps were run on a clean clone of commit 95d7b64 with an empty home
@@ -176,4 +177,11 @@ PLL halo, clock report, layout and floorplan scripts all passed after it.
 The lock check had no locked copy beside the clone to compare and reported
 N/A; run alone in the project's checkout on the same commit, it passed at
 both levels.
+
+The CI steps on a clean clone of commit 498dca2 passed 18 of 18 in 28
+minutes.
+
+S21 ran ``signoff run --release`` on the engine in the same clean clone
+and build, with the locked copy beside the clone, and passed all 29 checks
+in 17 minutes, lock included. The top's release run has not been made.
 
