@@ -21,14 +21,14 @@ the design in the Kepel-CHK specification.
 
 The figures in these notes come from the routed runs T26 (top) and E7
 (engine), and each names the run or check that gave it. Both levels are
-signed off (runs S19 and S20) but not yet released, and section 10 lists
-the known limits.
+signed off (runs S19 and S20) and released as 1.0 at commit 2c727a8
+(release runs S22 and S23), and section 10 lists the known limits.
 
 .. figure:: images/kepel_chk_T26_layout.png
    :width: 600
    :alt: Top level of run T26 with the routing hidden
 
-   Top level of run T26 with the routing hidden. The engines are blue, the
+   Top level of run T26 (byte for byte the layout built at commit 0cdcb7b) with the routing hidden. The engines are blue, the
    SRAMs green and the PLL white, in the purple band of its halo
    obstructions. The standard cells are grey.
 
@@ -36,8 +36,8 @@ the known limits.
    :width: 250
    :alt: Engine partition of run E7 with the routing hidden
 
-   Engine partition of run E7 with the routing hidden, port edge at the
-   bottom.
+   Engine partition of run E7 (byte for byte the layout built at commit 0cdcb7b) with the routing hidden,
+   port edge at the bottom.
 
 2. Hand-off views
 =================
@@ -340,7 +340,8 @@ those of the PLL's ground path alone (two M5, ten M6 and 14 M7 straps).
    :width: 350
    :alt: PLL and halo of run T26, signal routing shown
 
-   PLL and halo of run T26, signal routing shown and supply straps hidden.
+   PLL and halo of run T26 (byte for byte the layout built at commit 0cdcb7b), signal routing shown and
+   supply straps hidden.
    The PLL is white, the halo obstructions purple.
 
 8. Timing and budgets
@@ -465,7 +466,9 @@ resets must stay asserted for at least their minimum length after it falls.
 One ``make signoff`` on a clean checkout rebuilt E7 and T26 and gave
 SIGNOFF PASS on the engine (run S19) and on the top (run S20, setup
 +16.7 ps and hold +1.3 ps at the top), and every one of the project's own
-scripts passed. The static IR drop of T26 in run S20 is 1.72% on VDD,
+scripts passed. The release runs S22 (top) and S23 (engine) on commit
+2c727a8, the release 1.0, passed on the same build with the same figures.
+The static IR drop of T26 in run S20 is 1.72% on VDD,
 1.76% on VSS and 1.19% on ``VDDPLL``, against 2% for each at the top, on
 top of the engine's 0.73% (S19 on E7). The project's pending list holds no
 open item. The README gives the targets against the latest results.

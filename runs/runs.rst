@@ -91,6 +91,8 @@ The function runs of the sign-off command are listed in the table below.
    S19    chk_engine  whole, on E7, clean      SIGNOFF PASS; 28 passed (``make signoff``)
    S20    kepel_chk   whole, on T26, clean     SIGNOFF PASS; 30 passed, setup +16.7 ps, hold +1.3 ps
    S21    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit 0cdcb7b
+   S22    kepel_chk   release, on T26          SIGNOFF PASS; 31 passed, release bars, commit 2c727a8
+   S23    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit 2c727a8
    =====  ==========  =======================  ===========================================
 
 The CI steps were run on a clean clone of commit 95d7b64 with an empty home
@@ -183,5 +185,10 @@ minutes.
 
 S21 ran ``signoff run --release`` on the engine in the same clean clone
 and build, with the locked copy beside the clone, and passed all 29 checks
-in 17 minutes, lock included. The top's release run has not been made.
+in 17 minutes, lock included.
+
+S22 and S23 are the release runs of release 1.0, commit 2c727a8, on the same
+build (release.rst): the top passed all 31 checks in 95 minutes, and the
+engine all 29 in 14 minutes, with the figures of S20 and S19. ``make
+handoff`` passed on that build, with 40 of 40 views in its manifest.
 
