@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------
+# eco.mk   Release 1.1 functional ECO on the routed top
+# ----------------------------------------------------------------------
+
+# The 1.0 sources stay as they are. The patch is applied to a copy, which
+# is synthesized, and the ECO stage brings the new netlist into the
+# routed 1.0 top.
+ECO_PATCH  := eco/lost_count.patch
+ECO_COPY   := constraints designs doc model rtl tb tests views
+ECO_SRC    := $(BUILD)/eco_src
+ECO_DIR    := $(BUILD)/kepel_chk_eco
+ECO_BASE   := $(BUILD)/kepel_chk
+ECO_ENV     = LEVEL=kepel_chk BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) SDC_FILE=$(kepel_chk_SDC) \
+              NETLIST=$(ECO_DIR)/synth.v
+
+.PHONY: eco eco-src eco-synth eco-stage equiv-eco equiv-final-eco checks-eco
+
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO_DIR)/synth.v
+eco-stage: $(ECO_DIR)/9_eco.odb
+
+# ----------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------
+
+ECO_COPY_FILES = $(shell find $(ECO_COPY) -type f | sort)
+
+$(ECO_SRC)/applied.inputs: $(ECO_PATCH) FORCE
+	$(call write_if_changed,$(ECO_PATCH) $(ECO_COPY_FILES),$(ECO_COPY))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/applied.inputs
+	@echo "patch of the 1.0 sources"
+	@rm -rf $(ECO_SRC)/tree
+	@mkdir -p $(ECO_SRC)/tree
+	@cp -r $(ECO_COPY) $(ECO_SRC)/tree/
+	@patch -p1 -s -d $(ECO_SRC)/tree --no-backup-if-mismatch < $(ECO_PATCH)
+	@touch $@
+
+ECO_RTL = $(addprefix $(ECO_SRC)/tree/,$(shell cd $(ECO_SRC)/tree 2>/dev/null && python3 $(CURDIR)/flow/design_files.py kepel_chk))
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------
+
+$(ECO_DIR)/synth.inputs: $(ECO_SRC)/applied constraints/kepel_chk.sdc $(SYNTH_SCRIPT) FORCE
+	$(call write_if_changed,$(ECO_RTL) constraints/kepel_chk.sdc $(SYNTH_SCRIPT) $(kepel_chk_SLOW_MACRO_LIBS),kepel_chk chk_engine chk_pll $(SYNTH_DONT_USE))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
+	@mkdir -p $(@D)/reports
+	@echo "synthesis of the patched kepel_chk"
+	@SYNTH_TOP=kepel_chk SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(kepel_chk_SDC) SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
+	SYNTH_BLACKBOXES="chk_engine chk_pll" SYNTH_PARAMETERS="" \
+	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(kepel_chk_SLOW_MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h -A3 "^Cells\|cells" $(@D)/reports/synth_results.rpt | head -8
+
+# ----------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------
+
+# Chains of the clock domains that gain flops, as in the top's scan plan
+ECO_SCAN_PLAN := fab_clk 47 49 ref_clk 50 50
+
+$(ECO_DIR)/eco_netlist.v: $(ECO_DIR)/synth.v $(ECO_BASE)/final.def flow/eco_netlist.py
+	@echo "scan of the patched netlist"
+	@python3 flow/eco_netlist.py --new $(ECO_DIR)/synth.v --routed $(ECO_BASE)/final.v \
+	    --routed-def $(ECO_BASE)/final.def --plan "$(ECO_SCAN_PLAN)" \
+	    --out $@ --report $(ECO_DIR)/reports/eco_netlist.rpt
+	@head -2 $(ECO_DIR)/reports/eco_netlist.rpt
+
+$(ECO_DIR)/9_eco.inputs: $(ECO_DIR)/eco_netlist.v $(ECO_BASE)/final.def flow/func_eco.tcl constraints/kepel_chk.sdc FORCE
+	$(call write_if_changed,$(ECO_DIR)/eco_netlist.v $(ECO_BASE)/9_eco.odb flow/func_eco.tcl constraints/kepel_chk.sdc $(kepel_chk_FLOW) $(call stage_hooks,func_eco func_eco_repair))
+
+$(ECO_DIR)/9_eco.odb: $(ECO_DIR)/9_eco.inputs
+	@echo "functional eco of kepel_chk"
+	@$(ECO_ENV) ECO_NETLIST=$(ECO_DIR)/eco_netlist.v $(LAYOUT) flow/func_eco.tcl \
+	    > $(ECO_DIR)/10_eco.log 2>&1 || { tail -20 $(ECO_DIR)/10_eco.log; exit 1; }
+	@cat $(ECO_DIR)/reports/10_eco.rpt
+
+# Extraction, reports and hand-off files, as for the 1.0 top
+$(ECO_DIR)/final.inputs: $(ECO_DIR)/9_eco.odb flow/final.tcl FORCE
+	$(call write_if_changed,$(ECO_DIR)/9_eco.odb constraints/kepel_chk.sdc flow/final.tcl $(kepel_chk_FLOW))
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/final.inputs
+	@echo "final of the changed kepel_chk"
+	@$(ECO_ENV) $(LAYOUT) flow/final.tcl > $(ECO_DIR)/9_final.log 2>&1 || { tail -20 $(ECO_DIR)/9_final.log; exit 1; }
+	@cat $(ECO_DIR)/reports/9_final.rpt
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py $(BUILD)/chk_engine/final.gds
+	@echo "gds of the changed kepel_chk"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(kepel_chk_MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(CELL_GDS) $(BUILD)/chk_engine/final.gds,--gds $(gds)) \
+	    --empty fakeram --empty fakeregfile --empty chk_pll \
+	    --out $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
