@@ -5,8 +5,9 @@
 .PHONY: handoff handoff-views handoff-sdc handoff-timing handoff-manifest pll-halo
 
 BUILD        ?= build
+TOP_DIR      ?= $(BUILD)/kepel_chk
 HANDOFF_FROM ?= $(BUILD)
-HANDOFF_DIR  ?= $(BUILD)/handoff
+HANDOFF_DIR  ?= $(TOP_CHECKS)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 
@@ -18,6 +19,14 @@ HANDOFF_MODES   := func shift
 # folder, never named as targets of the flow, so that the hand-off never
 # starts a rebuild. A missing routed file fails here. A link is made
 # once, so the work folder must be removed when HANDOFF_FROM changes.
+# A top other than the 1.0 one (TOP_DIR) is read from its own folder.
+HANDOFF_TOP = $(if $(filter $(BUILD),$(TOP_CHECKS)),$(HANDOFF_FROM)/kepel_chk,$(TOP_DIR))
+
+$(HANDOFF_WORK)/kepel_chk/%:
+	@test -f $(HANDOFF_TOP)/$* || { echo "FAIL handoff: missing $(HANDOFF_TOP)/$*"; exit 1; }
+	@mkdir -p $(@D)
+	@ln -sfn $(abspath $(HANDOFF_TOP)/$*) $@
+
 $(HANDOFF_WORK)/%:
 	@test -f $(HANDOFF_FROM)/$* || { echo "FAIL handoff: missing $(HANDOFF_FROM)/$*"; exit 1; }
 	@mkdir -p $(@D)

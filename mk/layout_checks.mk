@@ -4,24 +4,29 @@
 
 .PHONY: flat-timing pll-timing budgets clock-report layout-checks
 
-BUILD  ?= build
-LEVELS := chk_engine kepel_chk
+BUILD   ?= build
+TOP_DIR ?= $(BUILD)/kepel_chk
+LEVELS  := chk_engine kepel_chk
+
+# Build folder of a level, and the folder of its checks' own reports
+level_dir = $(if $(filter kepel_chk,$(1)),$(TOP_DIR),$(BUILD)/$(1))
+check_dir = $(if $(filter $(BUILD),$(TOP_CHECKS)),$(BUILD)/$(1),$(TOP_CHECKS)/$(1))
 
 # Routed views of a level, $(1) level, $(2) corner. The kit has one set
 # of extraction rules, so both corners read one SPEF by default.
 FINAL_SPEF_NAME ?= final.spef
-FINAL_DEF     = $(BUILD)/$(1)/final.def
-FINAL_NETLIST = $(BUILD)/$(1)/final.v
-FINAL_SPEF    = $(BUILD)/$(1)/$(FINAL_SPEF_NAME)
+FINAL_DEF     = $(call level_dir,$(1))/final.def
+FINAL_NETLIST = $(call level_dir,$(1))/final.v
+FINAL_SPEF    = $(call level_dir,$(1))/$(FINAL_SPEF_NAME)
 
 # Newest database of a level, $(1) level, $(2) stages from the latest
-newest_db = $(firstword $(foreach stage,$(2),$(wildcard $(BUILD)/$(1)/$(stage).odb)))
+newest_db = $(firstword $(foreach stage,$(2),$(wildcard $(call level_dir,$(1))/$(stage).odb)))
 
 # ======================================================================
 # Flat timing
 # ======================================================================
 
-FLAT_DIR     ?= $(BUILD)/flat
+FLAT_DIR     ?= $(TOP_CHECKS)/flat
 FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= slow fast
 PENDING      ?= signoff/pending
@@ -57,7 +62,7 @@ $(ESTIMATE_DIR)/$(1).spef: FORCE
 	@mkdir -p $$(@D)
 	@echo "estimated parasitics of $(1) from $$($(1)_ESTIMATE_DB)"
 	@rm -f $$@ $(ESTIMATE_DIR)/$(1).v
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc ESTIMATE_DB=$$($(1)_ESTIMATE_DB) ESTIMATE_DIR=$(ESTIMATE_DIR) \
+	@LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) SDC_FILE=constraints/$(1).sdc ESTIMATE_DB=$$($(1)_ESTIMATE_DB) ESTIMATE_DIR=$(ESTIMATE_DIR) \
 	$$(LAYOUT) scripts/estimate_parasitics.tcl > $(ESTIMATE_DIR)/$(1).log 2>&1 \
 	|| { tail -20 $(ESTIMATE_DIR)/$(1).log; rm -f $$@; exit 1; }
 
@@ -73,9 +78,9 @@ $(FLAT_DIR)/$(1)_$(2).rpt: $(flat_estimates) FORCE
 	    $(call flat_netlist,chk_engine) $(call flat_spef,chk_engine,$(2)) $(FLAT_SDC); do \
 	    test -f $$$$file || { echo "FAIL flat timing: missing $$$$file"; exit 1; }; done
 	@mkdir -p $$(@D)
-	@echo "flat timing, $(1) mode, $(2) corner"
+	@echo "flat timing, $(1) mode, $(2) corner$(TOP_NOTE)"
 	@rm -f $$@ $$(basename $$@).*.rpt
-	@LEVEL=kepel_chk BUILD_DIR=$(BUILD)/kepel_chk SDC_FILE=$(FLAT_SDC) SIGNOFF_MODE=$(1) \
+	@LEVEL=kepel_chk BUILD_DIR=$(TOP_DIR) SDC_FILE=$(FLAT_SDC) SIGNOFF_MODE=$(1) \
 	FLAT_CORNER=$(2) FLAT_PARASITICS="$(call flat_kind,kepel_chk) $(call flat_kind,chk_engine)" FLAT_REPORT=$$@ \
 	FLAT_TOP_NETLIST=$(call flat_netlist,kepel_chk) FLAT_TOP_SPEF=$(call flat_spef,kepel_chk,$(2)) \
 	FLAT_ENGINE_NETLIST=$(call flat_netlist,chk_engine) FLAT_ENGINE_SPEF=$(call flat_spef,chk_engine,$(2)) \
@@ -121,9 +126,9 @@ $(PLL_DIR)/$(1)_$(2).rpt: FORCE
 	    $(if $(filter flat,$(1)),$(call FINAL_NETLIST,chk_engine) $(call FINAL_SPEF,chk_engine,$(2)),$(call ENGINE_VIEW,$(2))); do \
 	    test -f $$$$file || { echo "FAIL PLL timing: missing $$$$file"; exit 1; }; done
 	@mkdir -p $$(@D)
-	@echo "PLL timing, $(1), $(2) corner"
+	@echo "PLL timing, $(1), $(2) corner$(TOP_NOTE)"
 	@rm -f $$@
-	@LEVEL=kepel_chk BUILD_DIR=$(BUILD)/kepel_chk SDC_FILE=$(FLAT_SDC) SIGNOFF_MODE=func \
+	@LEVEL=kepel_chk BUILD_DIR=$(TOP_DIR) SDC_FILE=$(FLAT_SDC) SIGNOFF_MODE=func \
 	PLL_VIEW=$(1) PLL_CORNER=$(2) PLL_REPORT=$$@ \
 	PLL_TOP_NETLIST=$(call FINAL_NETLIST,kepel_chk) PLL_TOP_SPEF=$(call FINAL_SPEF,kepel_chk,$(2)) \
 	PLL_ENGINE_NETLIST=$(call FINAL_NETLIST,chk_engine) PLL_ENGINE_SPEF=$(call FINAL_SPEF,chk_engine,$(2)) \
@@ -162,7 +167,7 @@ chk_engine_CLOCK_DB    ?= $(call newest_db,chk_engine,$(CLOCK_STAGES))
 kepel_chk_CLOCK_DB     ?= $(call newest_db,kepel_chk,$(CLOCK_STAGES))
 CLOCK_SPEF             ?= $(if $(filter final,$(basename $(notdir $($(1)_CLOCK_DB)))),$(call FINAL_SPEF,$(1),$(2)))
 
-clock_report = $(BUILD)/$(1)/reports/clock_report.rpt
+clock_report = $(call check_dir,$(1))/reports/clock_report.rpt
 
 # The engine's clk port is driven by the top's tree, so its insertion
 # delay is taken without the constraints' driving cell (SDC_WITHOUT_DRIVERS).
@@ -177,11 +182,11 @@ $(call clock_report,$(1)): $(if $(2),clock-report-chk_engine) FORCE
 	@mkdir -p $$(@D)
 	@echo "clock report of $(1) from $$($(1)_CLOCK_DB)"
 	@rm -f $$@
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc SIGNOFF_MODE=func SDC_WITHOUT_DRIVERS=1 \
+	@LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) SDC_FILE=constraints/$(1).sdc SIGNOFF_MODE=func SDC_WITHOUT_DRIVERS=1 \
 	CLOCK_DB=$$($(1)_CLOCK_DB) CLOCK_REPORT=$$@ CLOCK_ENGINE_REPORT=$(2) \
 	CLOCK_SPEF_SLOW=$(call CLOCK_SPEF,$(1),slow) CLOCK_SPEF_FAST=$(call CLOCK_SPEF,$(1),fast) \
-	$$(TIMER) scripts/clock_report.tcl > $(BUILD)/$(1)/clock_report.log 2>&1 \
-	|| { tail -5 $(BUILD)/$(1)/clock_report.log; echo "FAIL clock report of $(1)"; exit 1; }
+	$$(TIMER) scripts/clock_report.tcl > $(call check_dir,$(1))/clock_report.log 2>&1 \
+	|| { tail -5 $(call check_dir,$(1))/clock_report.log; echo "FAIL clock report of $(1)"; exit 1; }
 	@cat $$@
 endef
 $(eval $(call clock_rules,chk_engine,))
@@ -195,14 +200,17 @@ clock-report: clock-report-chk_engine clock-report-kepel_chk
 
 # The routed DEF, or the placed one until the level is routed (LEVEL_LAYOUT_DEF
 # names another)
-layout_def = $(or $($(1)_LAYOUT_DEF),$(if $(wildcard $(call FINAL_DEF,$(1))),$(call FINAL_DEF,$(1)),$(BUILD)/$(1)/placed.def))
+layout_def = $(or $($(1)_LAYOUT_DEF),$(if $(wildcard $(call FINAL_DEF,$(1))),$(call FINAL_DEF,$(1)),$(call level_dir,$(1))/placed.def))
+
+# A top changed by an ECO keeps the floorplan of the top that it came from
+floorplan_def = $(or $(wildcard $(call level_dir,$(1))/1_floorplan.def),$(BUILD)/$(1)/1_floorplan.def)
 
 define layout_rules
 .PHONY: layout-checks-$(1)
 layout-checks-$(1):
 	@echo "layout targets of $(1) on $(call layout_def,$(1))"
 	@python3 scripts/check_floorplan.py $(1) $(call layout_def,$(1)) --layout-targets \
-	    --floorplan-def $(BUILD)/$(1)/1_floorplan.def
+	    --floorplan-def $(call floorplan_def,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
