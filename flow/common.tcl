@@ -102,6 +102,7 @@ proc report_stage {stage} {
     set macro_area 0.0
     set macro_count 0
     set tap_area 0.0
+    set fill_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
@@ -110,8 +111,13 @@ proc report_stage {stage} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        # Taps count as used room; fill and decap cells fill what is left
         if {[is_physical_only $master]} {
-            set tap_area [expr {$tap_area + $area}]
+            if {[string match TAPCELL* [$master getName]]} {
+                set tap_area [expr {$tap_area + $area}]
+            } else {
+                set fill_area [expr {$fill_area + $area}]
+            }
             continue
         }
         incr cell_count
@@ -146,6 +152,7 @@ proc report_stage {stage} {
     puts $out [format "%-24s %12.1f um2" cell_area $cell_area]
     puts $out [format "%-24s %12.1f um2" macro_area $macro_area]
     puts $out [format "%-24s %12.1f um2" tap_area $tap_area]
+    puts $out [format "%-24s %12.1f um2" fill_area $fill_area]
     if {$core_area > 0} {
         puts $out [format "%-24s %12.1f %%" utilization \
             [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]]

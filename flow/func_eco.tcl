@@ -7,6 +7,10 @@ source flow/common.tcl
 set base_dir    $::env(BASE_DIR)
 set eco_netlist $::env(ECO_NETLIST)
 set eco_setup_margin 10     ;# ps, for the gap between flow and sign-off extraction
+# Sign-off read the 1.0 top's closest scan path (+1.3 ps) about 2 ps below
+# the flow, and the ECO aims at 5 ps in sign-off
+set eco_hold_margin  9      ;# ps, scan inputs
+set eco_hold_cell    BUFx2_ASAP7_75t_R
 
 read_corners
 read_db $base_dir/9_eco.odb
@@ -68,6 +72,21 @@ proc legalize_changed_cells {start_cells} {
 
 run_hook func_eco
 
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+
+# Cells of the 1.0 top are neither sized nor removed from here on, so
+# that none of them moves; repair works on the new cells and on wires.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # The new cells go where their wires are shortest, spread only into free
 # room, among the fixed cells of the 1.0 top
 foreach inst [$block getInsts] {
@@ -77,6 +96,84 @@ foreach inst [$block getInsts] {
 }
 global_placement -incremental -density 0.75
 legalize_changed_cells $start_cells
+
+# Each new flop takes the nearest leaf of its own clock's tree, and the
+# nearest branch of the scan enable's buffer tree, as the tree builders
+# would have given it. Clock leaf nets are named after their tree
+# (clknet_leaf_N_TREE); scan enable branches are the nets on the SE pins
+# of the 1.0 flops.
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return ""
+}
+
+proc move_to_nearest {inst pin_name branches} {
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    set net_name [[$pin getNet] getName]
+    if {![regexp {^clknet_leaf_\d+_(.+)$} $net_name -> tree]} {
+        set tree $net_name
+    }
+    if {$pin_name eq "SE"} {
+        set tree scan_enable
+    }
+    lassign [$inst getLocation] fx fy
+    set best ""
+    set best_distance 0
+    foreach branch $branches {
+        lassign $branch branch_tree net x y
+        if {$branch_tree ne $tree} {
+            continue
+        }
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" || [$best getName] eq $net_name} {
+        return 0
+    }
+    $pin disconnect
+    $pin connect $best
+    return 1
+}
+
+set branches {}
+foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+        set location [driver_location $net]
+        if {$location ne ""} {
+            lappend branches [list $tree $net {*}$location]
+        }
+    }
+}
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm SE] getNet]
+        if {$net ne "NULL" && ![dict exists $scan_enable_nets [$net getName]]} {
+            set location [driver_location $net]
+            if {$location ne ""} {
+                dict set scan_enable_nets [$net getName] 1
+                lappend branches [list scan_enable $net {*}$location]
+            }
+        }
+    }
+}
+set moved_clocks 0
+set moved_enables 0
+foreach inst $new_cells {
+    incr moved_clocks [move_to_nearest $inst CLK $branches]
+    incr moved_enables [move_to_nearest $inst SE $branches]
+}
+puts "new flops moved to a nearer clock leaf: $moved_clocks, scan enable branch: $moved_enables"
 global_route -end_incremental
 global_connect
 report_stage 10_eco_groute
@@ -90,17 +187,63 @@ detailed_route -output_drc $report_dir/10_eco_drc.rpt \
     -top_routing_layer $max_signal_layer \
     -verbose 1
 
-# Only the new logic misses, so repair touches its paths alone. Cells of
-# the 1.0 top may be sized but not moved or removed, and the clock tree
-# stays.
+# Only the new logic misses, so repair touches its paths alone, and the
+# clock tree stays.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/10_eco_routed.spef
 read_spef $build_dir/10_eco_routed.spef
 report_stage 10_eco_routed
 
 global_route -start_incremental
+
+# Design repair only on nets that reach a new cell: the 1.0 top met every
+# limit, and its other nets are held as they are.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    set touched 0
+    foreach iterm [$net getITerms] {
+        if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+            set touched 1
+            break
+        }
+    }
+    if {!$touched} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+repair_design
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin \
     -skip_buffer_removal -skip_cell_moves -skip_placing_again
+
+# Scan paths run from a flop's output straight into the next flop, and
+# sign-off reads their hold closest. Each scan input under the margin
+# gets one buffer beside its flop.
+set hold_buffers 0
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+        continue
+    }
+    set flop [$block findInst [get_full_name [get_property $pin instance]]]
+    lassign [$flop getLocation] x y
+    set held [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_scan_hold -net_name eco_scan_hold
+    $flop setDoNotTouch $held
+    incr hold_buffers
+}
+puts "scan inputs buffered for hold: $hold_buffers"
 legalize_changed_cells $start_cells
 global_route -end_incremental
 global_connect
@@ -115,6 +258,12 @@ run_hook func_eco_repair
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
 
 # Cells added and removed, by name, for the record and the frozen check
 set out [open $report_dir/10_eco_cells.rpt w]

@@ -96,3 +96,51 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py $(BUILD)/chk_engine/final
 	    $(foreach gds,$(CELL_GDS) $(BUILD)/chk_engine/final.gds,--gds $(gds)) \
 	    --empty fakeram --empty fakeregfile --empty chk_pll \
 	    --out $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# Design description of the patched copy, for its sign-off
+$(ECO_SRC)/design.json: $(ECO_SRC)/applied scripts/eco_design.py
+	@python3 scripts/eco_design.py $(ECO_SRC)/tree/designs/kepel_chk.json $(ECO_SRC)/tree $@
+
+# Chain summary of the changed top for its scan shift simulation, made
+# after the ECO stage. The routed files are read, never named as targets,
+# so that this does not start a rebuild of that stage.
+.PHONY: eco-scan-chains
+eco-scan-chains: $(ECO_DIR)/reports/scan_chains.rpt
+
+$(ECO_DIR)/reports/scan_chains.rpt: $(ECO_DIR)/final.v $(ECO_DIR)/reports/eco_netlist.rpt $(ECO_BASE)/reports/scan_chains.rpt \
+        scripts/eco_scan_chains.py scripts/scan_chains.py flow/kepel_chk.tcl
+	@echo "scan chains of the changed kepel_chk"
+	@rm -f $@
+	@output=$$(python3 scripts/eco_scan_chains.py --netlist $(ECO_DIR)/final.v --base $(ECO_BASE)/reports/scan_chains.rpt \
+	    --eco $(ECO_DIR)/reports/eco_netlist.rpt --settings flow/kepel_chk.tcl --out $@); \
+	status=$$?; \
+	if [ $$status = 0 ]; then echo "$$output" | tail -n 1; else echo "$$output" | grep '^FAIL'; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Equivalence with the patched RTL
+# ----------------------------------------------------------------------
+
+equiv-eco: $(ECO_DIR)/synth.v
+	@echo "equivalence of the patched kepel_chk"
+	@$(EQUIVALENCE) $(ECO_DIR) kepel_chk "$(kepel_chk_CLOCKS)" "chk_engine chk_pll" \
+	    "$(SLOW_CELL_LIBS) $(kepel_chk_EQUIV_LIBS)" $(ECO_RTL)
+
+# The ECO netlist, scan held off
+equiv-final-eco: $(ECO_DIR)/final.def
+	@echo "equivalence of the changed kepel_chk"
+	@EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_SCAN_OUTPUTS=scan_out \
+	$(EQUIVALENCE) $(ECO_DIR) kepel_chk "$(kepel_chk_CLOCKS)" "chk_engine chk_pll" \
+	    "$(SLOW_CELL_LIBS) $(kepel_chk_EQUIV_LIBS)" $(ECO_RTL)
+
+# ----------------------------------------------------------------------
+# Integration checks of the changed top in each mode
+# ----------------------------------------------------------------------
+
+checks-eco: $(ECO_DIR)/reports/10_checks_func.rpt $(ECO_DIR)/reports/10_checks_shift.rpt
+
+$(ECO_DIR)/reports/10_checks_%.rpt: $(ECO_DIR)/final.def flow/checks.tcl constraints/kepel_chk.sdc
+	@echo "checks of the changed kepel_chk, mode $*"
+	@SIGNOFF_MODE=$* $(ECO_ENV) $(LAYOUT) flow/checks.tcl > $(ECO_DIR)/10_checks_$*.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/10_checks_$*.log; exit 1; }
+	@cat $@

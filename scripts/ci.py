@@ -87,11 +87,11 @@ def flow_log_faults(level):
     return faults
 
 
-def route_faults(level):
+def route_faults(folder, drc_report="8_route_drc.rpt"):
     """Faults of the routed level: each kind with its count, and the slack"""
     faults = {}
     for mode in ("func", "shift"):
-        path = os.path.join("build", level, "reports", f"10_checks_{mode}.rpt")
+        path = os.path.join("build", folder, "reports", f"10_checks_{mode}.rpt")
         with open(path) as handle:
             figures = dict(line.split()[:2] for line in handle if line.strip())
         for name in ("unconstrained_endpoints", "illegal_macros", "unconnected_supplies", "unrouted_nets"):
@@ -101,7 +101,7 @@ def route_faults(level):
                 faults[f"{name} ({mode})"] = int(figures[name])
 
         # Names that matched nothing are told while the constraints are read
-        log_path = os.path.join("build", level, f"10_checks_{mode}.log")
+        log_path = os.path.join("build", folder, f"10_checks_{mode}.log")
         with open(log_path) as handle:
             log = handle.read()
         begin = log.find(f"constraints of mode {mode}")
@@ -112,12 +112,12 @@ def route_faults(level):
         if unmatched:
             faults[f"unmatched_constraints ({mode})"] = len(unmatched)
 
-    drc_path = os.path.join("build", level, "reports", "8_route_drc.rpt")
+    drc_path = os.path.join("build", folder, "reports", drc_report)
     with open(drc_path) as handle:
         drc = sum(1 for line in handle if line.startswith("violation type"))
 
     slack = {}
-    final_path = os.path.join("build", level, "reports", "9_final.rpt")
+    final_path = os.path.join("build", folder, "reports", "9_final.rpt")
     with open(final_path) as handle:
         for line in handle:
             match = re.match(r"^((?:wns|whs)_\w+)\s+(-?[\d.]+) ps", line)
@@ -222,6 +222,39 @@ def main():
             problems.append(f"pending row {slack_key} lists no failure any more")
         record(f"route-{level}", not problems,
                "; ".join(problems) if problems else f"router DRC {drc}, slack {slack}")
+
+    # Release 1.1 ECO on the routed top: the patched sources' function,
+    # the ECO stage, the equivalence of its netlist with the patched RTL
+    # and its routed checks
+    code, seconds, tail = run("eco", "make eco")
+    record("eco", code == 0, f"exit {code} ({seconds:.0f} s)")
+    if code != 0:
+        print("\n".join(tail))
+    out = os.path.join(SIGNOFF_OUT, "kepel_chk_eco.function")
+    code, seconds, tail = run("signoff-function-kepel_chk_eco",
+                              f"signoff run signoff/kepel_chk_eco.toml --only lock,design,bench,coverage "
+                              f"-j {SIGNOFF_CORES} --out {out}")
+    verdict = signoff_verdict(tail)
+    record("signoff-function-kepel_chk_eco", code == 0 and verdict in ("PARTIAL", "OPEN", "PASS"),
+           f"{verdict} exit {code} ({seconds:.0f} s)")
+    code, seconds, tail = run("equiv-final-eco", "make equiv-final-eco")
+    record("equiv-final-eco", code == 0, f"exit {code} ({seconds:.0f} s)")
+    code, seconds, tail = run("checks-eco", "make checks-eco")
+    if code != 0:
+        record("route-kepel_chk_eco", False, f"checks exit {code}: " + " | ".join(tail[-3:]))
+    else:
+        try:
+            faults, drc, slack = route_faults("kepel_chk_eco", "10_eco_drc.rpt")
+            problems = [f"{name}: {count}" for name, count in faults.items()]
+            if drc:
+                problems.append(f"router DRC {drc}")
+            negative = {name: value for name, value in slack.items() if value < 0}
+            if negative:
+                problems.append(f"negative slack {negative}")
+            record("route-kepel_chk_eco", not problems,
+                   "; ".join(problems) if problems else f"router DRC {drc}, slack {slack}")
+        except (OSError, ValueError) as error:
+            record("route-kepel_chk_eco", False, str(error))
 
     for level in LEVELS:
         placed = os.path.join("build", level, "placed.def")
