@@ -261,6 +261,127 @@ listed below.
      - Corrected to ``[50:0]``, as in the RTL.
      - none needed
 
+1.2 Review of the lost-object count
+-----------------------------------
+
+Release 1.1 adds ``LOST_COUNT`` (interface specification, sections 5.2 and
+8.3; Kepel-CHK specification, section 6.2). Before the RTL change was
+written, a reviewer who had no part in it got the requirements, both
+specifications with the change, and the 1.0 RTL of the port logic that the
+count reads, and worked the cases of section 8.3 through them cycle by
+cycle. The faults found are below (L rows). The bench runs named in the last
+column hold the cases listed; section 3 gives which pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L-1
+     - An object open at both ports leaves ``waiting`` at -1. A second core
+       reset during the flush merged the objects accepted since the first
+       (``fresh``) into ``waiting``, so one lost object cancelled the -1 and
+       was not counted.
+     - high
+     - ``fresh`` is never merged. A second reset during the flush adds it to
+       the losses at once, since none of those objects can have left.
+     - ``+test=resets`` (second reset before the egress closes, object open
+       at both ports, and a second reset while counting)
+   * - L-2
+     - Repeated core resets during one long flush grew ``waiting`` by up to
+       the block's content each time, so the 16-bit count could wrap.
+     - high
+     - With L-1, ``waiting`` holds only the objects of the first reset and
+       ``fresh`` those since the last release. The width argument is
+       restated in section 6.2 and the counts are 12 bits.
+     - ``+test=registers`` (saturation by 16 joined resets a round)
+   * - L-3
+     - The path reset is asserted asynchronously and chose between multi-bit
+       sums, so a fall near a clock edge could split the bits of a count.
+     - high
+     - ``chk_lost`` sees the path reset through a two-flop synchronizer of
+       its own, and registers its three events.
+     - Sign-off crossings check; reset simulation
+   * - L-4
+     - ``in_ready`` falls combinationally at the asynchronous assertion. A
+       fall within the bridge's 400 ps before an edge lets the bridge count
+       a last beat as taken that the block does not take, so that object is
+       neither dropped nor lost.
+     - high
+     - None in this release. ``in_ready`` is a 1.0 port path that the ECO
+       keeps, and any such window moves only to another edge. Listed as a
+       known limit (integration notes).
+     - Not testable at zero delay
+   * - L-5
+     - An object closed at its 2^40-byte offset overflow leaves the egress
+       open flag set, so the next start is missed and the next reset counts
+       one object too many.
+     - medium
+     - Stated in section 8.3 as a known limit. The case needs 2^40 bytes.
+     - Not tested
+   * - L-6
+     - An object open at both ports gets an abort descriptor and also moves
+       ``DROP_COUNT``, against "exactly one of four outcomes".
+     - medium
+     - Section 8.3 restates the outcomes as an identity between the counts
+       and the bridge's record, with this object named.
+     - ``+test=resets`` (scoreboard checks ``DROP_COUNT`` exactly)
+   * - L-7
+     - Reads in the first three reference edges after a register reset
+       return 0, and the bit is set from the fifth edge, not "two reference
+       cycles after".
+     - medium
+     - Section 5.2 gives the edges.
+     - ``+test=resets`` (read in the first cycle after each reset)
+   * - L-8
+     - The Gray crossing may take up to 709 ps, so a change up to a fabric
+       cycle before the sampling edge can read old.
+     - medium
+     - Section 5.2 allows any value held within one fabric cycle before that
+       edge.
+     - ``+test=resets`` (reads checked against the allowed values)
+   * - L-9
+     - A fabric reset clears a nonzero count in one step, and a read can
+       catch a mixed Gray code and set the bit.
+     - medium
+     - Section 5.2 says a read that meets a fabric reset may return any
+       value and may set the bit, as for the 1.0 counters.
+     - ``+test=resets`` (fabric reset clearing the count)
+   * - L-10
+     - A register reset with a counter at 0xFFFF sets its bit again.
+     - medium
+     - Sections 5.2 and 9 say so.
+     - ``+test=registers``
+   * - L-11
+     - "State taken when ``in_ready`` falls" has no meaning while
+       ``in_ready`` is already low, and for PLL and lock-loss resets the
+       moment is not seen at the ports.
+     - medium
+     - Section 8.3 takes the state at ``in_`` from the beats accepted before
+       ``in_ready`` rises again, and counts every beat accepted at ``out_``.
+     - ``+test=resets`` (lock loss and PLL sequence under back-pressure)
+   * - L-12
+     - Wording: the count can move before the closing event; the setting of
+       a bit lags a change by three or four reference edges; an object end
+       in the capture cycle joins the new ``waiting``; "sent in full" at
+       which moment; reads see any value the count passes through; a second
+       reset "during the closing or the count".
+     - low
+     - Each stated in section 5.2, 8.3 or 9, or in section 6.2 of the
+       Kepel-CHK specification.
+     - ``+test=resets``, ``+test=registers``
+
+The reviewer also found no fault in 23 worked cases, among them a reset in
+each cycle around an object's first beat at ``out_`` and its last beat at
+``in_``, one-beat objects, a fabric reset in either order with a core reset,
+the register reset, and the bound of 8 + L fabric cycles, which holds with
+at most 3 + L. The timing of ``DROP_COUNT`` and ``ABORT_COUNT`` against
+their port events is not stated, and this release leaves it so.
+
 2. Checked and found sound
 ==========================
 

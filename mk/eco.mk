@@ -144,3 +144,28 @@ $(ECO_DIR)/reports/10_checks_%.rpt: $(ECO_DIR)/final.def flow/checks.tcl constra
 	@SIGNOFF_MODE=$* $(ECO_ENV) $(LAYOUT) flow/checks.tcl > $(ECO_DIR)/10_checks_$*.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/10_checks_$*.log; exit 1; }
 	@cat $@
+
+# ----------------------------------------------------------------------
+# Routed 1.0 layouts, byte for byte
+# ----------------------------------------------------------------------
+
+# eco/base_defs.sha256 holds the digests of the routed 1.0 DEFs that the
+# ECO starts from; make eco-base-digest writes it from a build.
+ECO_BASE_DIGEST := eco/base_defs.sha256
+ECO_BASE_DEFS    = $(BUILD)/chk_engine/final.def $(BUILD)/kepel_chk/final.def
+
+.PHONY: eco-base-check eco-base-digest
+eco-base-check:
+	@for level in chk_engine kepel_chk; do \
+	  want=$$(awk -v level=$$level '$$2 == level {print $$1}' $(ECO_BASE_DIGEST)); \
+	  have=$$(sha256sum $(BUILD)/$$level/final.def | cut -d' ' -f1); \
+	  if [ -z "$$want" ]; then echo "FAIL eco-base-check: no digest of $$level"; exit 1; fi; \
+	  if [ "$$want" != "$$have" ]; then echo "FAIL eco-base-check: $$level final.def differs from the 1.0 layout"; exit 1; fi; \
+	  echo "PASS eco-base-check: $$level final.def is the 1.0 layout"; \
+	done
+
+eco-base-digest:
+	@{ echo "# Routed 1.0 DEFs that the ECO starts from, written by make eco-base-digest"; \
+	   for level in chk_engine kepel_chk; do \
+	     echo "$$(sha256sum $(BUILD)/$$level/final.def | cut -d' ' -f1) $$level"; \
+	   done; } > $(ECO_BASE_DIGEST)
