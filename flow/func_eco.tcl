@@ -253,7 +253,18 @@ detailed_route -output_drc $report_dir/10_eco_drc.rpt \
     -top_routing_layer $max_signal_layer \
     -verbose 1
 
+# The routed repair places its own cells; the 1.0 cells stay where they are
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held_cells $inst
+    }
+}
 run_hook func_eco_repair
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+}
 
 filler_placement $fill_cells
 global_connect

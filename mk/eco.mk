@@ -15,7 +15,7 @@ ECO_ENV     = LEVEL=kepel_chk BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE) SDC_FILE
 
 .PHONY: eco eco-src eco-synth eco-stage equiv-eco equiv-final-eco checks-eco
 
-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_SRC)/design.json
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth.v
 eco-stage: $(ECO_DIR)/9_eco.odb
