@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
 }
 
 # Legalization moves only new and resized cells: every other cell of the
-# 1.0 top is held in its place, and free again afterwards.
+# 1.0 top is held in its place, and free again afterwards. The legalizer
+# lets a LOCKED cell give way by a site, so they are held as FIXED.
 proc legalize_changed_cells {start_cells} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -56,7 +57,7 @@ proc legalize_changed_cells {start_cells} {
         if {[dict exists $start_cells $name]} {
             lassign [dict get $start_cells $name] status master
             if {$status eq "PLACED" && $master eq [[$inst getMaster] getName]} {
-                $inst setPlacementStatus LOCKED
+                $inst setPlacementStatus FIXED
             }
         }
     }
@@ -91,7 +92,7 @@ foreach inst [$block getInsts] {
 # room, among the fixed cells of the 1.0 top
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+        $inst setPlacementStatus FIXED
     }
 }
 global_placement -incremental -density 0.75
@@ -257,7 +258,7 @@ detailed_route -output_drc $report_dir/10_eco_drc.rpt \
 set held_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+        $inst setPlacementStatus FIXED
         lappend held_cells $inst
     }
 }
