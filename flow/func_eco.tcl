@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 
 # Legalization moves only new and resized cells: every other cell of the
 # 1.0 top is held in its place, and free again afterwards. The legalizer
-# lets a LOCKED cell give way by a site, so they are held as FIXED.
+# lets a LOCKED cell give way by a site, so they are held as FIRM (DEF FIXED).
 proc legalize_changed_cells {start_cells} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -57,7 +57,7 @@ proc legalize_changed_cells {start_cells} {
         if {[dict exists $start_cells $name]} {
             lassign [dict get $start_cells $name] status master
             if {$status eq "PLACED" && $master eq [[$inst getMaster] getName]} {
-                $inst setPlacementStatus FIXED
+                $inst setPlacementStatus FIRM
             }
         }
     }
@@ -92,7 +92,7 @@ foreach inst [$block getInsts] {
 # room, among the fixed cells of the 1.0 top
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIXED
+        $inst setPlacementStatus FIRM
     }
 }
 global_placement -incremental -density 0.75
@@ -258,7 +258,7 @@ detailed_route -output_drc $report_dir/10_eco_drc.rpt \
 set held_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIXED
+        $inst setPlacementStatus FIRM
         lappend held_cells $inst
     }
 }
