@@ -216,6 +216,13 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
+# Repair legalizes its own cells, and moved 1.0 cells by a site where
+# they were free to move, so they are held for it
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+    }
+}
 repair_design
 foreach net $held_nets {
     $net setDoNotTouch 0
