@@ -5,8 +5,11 @@
 set extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 set route_args   [list -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer]
 
+# The stage aims setup repair beyond this. A round started by a setup
+# margin missed by a few ps also padded 541 narrow hold ends with 451
+# buffers, against 1,500 cells that the ECO may add.
 repair_routed_timing -rounds 2 -skip_design \
-    -setup_margin 5 \
+    -setup_margin 0 \
     -hold_margin [expr {$::hold_margin / 2.0}] \
     -extract_args $extract_args \
     -route_args $route_args
