@@ -6,7 +6,7 @@ source flow/common.tcl
 
 set base_dir    $::env(BASE_DIR)
 set eco_netlist $::env(ECO_NETLIST)
-set eco_setup_margin 10     ;# ps, for the gap between flow and sign-off extraction
+set eco_setup_margin 20     ;# ps, so that the routed repair makes no round of its own
 # Sign-off read the 1.0 top's closest scan path (+1.3 ps) about 2 ps below
 # the flow, and the ECO aims at 5 ps in sign-off
 set eco_hold_margin  9      ;# ps, scan inputs
