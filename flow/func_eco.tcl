@@ -6,7 +6,7 @@ source flow/common.tcl
 
 set base_dir    $::env(BASE_DIR)
 set eco_netlist $::env(ECO_NETLIST)
-set eco_setup_margin 20     ;# ps, so that the routed repair makes no round of its own
+set eco_setup_margin 10     ;# ps, for the gap between flow and sign-off extraction
 # Sign-off read the 1.0 top's closest scan path (+1.3 ps) about 2 ps below
 # the flow, and the ECO aims at 5 ps in sign-off
 set eco_hold_margin  9      ;# ps, scan inputs
@@ -197,8 +197,8 @@ report_stage 10_eco_routed
 
 global_route -start_incremental
 
-# Design repair only on nets that reach a new cell: the 1.0 top met every
-# limit, and its other nets are held as they are.
+# Design and setup repair only on nets that reach a new cell: the 1.0 top
+# met every limit and its timing, and its other nets are held as they are.
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} {
@@ -224,12 +224,12 @@ foreach inst [$block getInsts] {
     }
 }
 repair_design
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
 
 repair_timing -setup -setup_margin $eco_setup_margin \
     -skip_buffer_removal -skip_cell_moves -skip_placing_again
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # Scan paths run from a flop's output straight into the next flop, and
 # sign-off reads their hold closest. Each scan input under the margin
