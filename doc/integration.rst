@@ -23,6 +23,11 @@ The figures in these notes come from the routed runs T26 (top) and E7
 (engine), and each names the run or check that gave it. Both levels are
 signed off (runs S19 and S20) and released as 1.0 at commit 2c727a8
 (release runs S22 and S23), and section 10 lists the known limits.
+Release 1.1, not yet released, changes the top by an ECO (layout T30) that
+keeps T26's outline, pins, placement, clock tree and power grid and adds
+``LOST_COUNT``. Its hand-off views come from ``make handoff
+TOP_DIR=build/kepel_chk_eco``, and its LEF is byte for byte that of T26.
+Figures that the ECO changes name T30 or its sign-off run S26.
 
 .. figure:: images/kepel_chk_T26_layout.png
    :width: 600
@@ -190,10 +195,13 @@ interface specification, section 8.
 
 A register reset alone runs the PLL sequence below, which holds the core in
 reset, so it also empties the data path. A core reset from any source loses
-every object that lies wholly inside the block at that moment without a
-descriptor or a count, so the fabric bridge must treat every object that it
-sent and did not see closed at the output as lost. ``DROP_COUNT`` and
-``ABORT_COUNT`` live in the fabric domain and only ``fab_rst_n`` clears them.
+every object that lies wholly inside the block at that moment. From release
+1.1 each such object counts once in ``LOST_COUNT`` (register 0x2C, with
+``STATUS`` bit 5), so every object accepted at ``in_`` ends complete, closed
+by an abort descriptor, dropped or counted as lost (interface specification,
+section 8.3). The bridge tells these apart from its own record of what it
+sent and what it saw at ``out_``. ``DROP_COUNT``, ``ABORT_COUNT`` and
+``LOST_COUNT`` live in the fabric domain and only ``fab_rst_n`` clears them.
 
 4.2 Start-up and divider sequence
 ---------------------------------
@@ -446,15 +454,16 @@ run and on the top alone, with 21.1 ps of hold to spare at the fast corner
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
 bypass the PLL, so every chain runs on the reference clock. The 51 chains
 map to the ports as below. Each chain holds flops of one clock domain only
-and needs no lockup latch. The flop counts are those of runs T26 and E7.
+and needs no lockup latch. The flop counts are those of runs T30 (the top
+of release 1.1) and E7.
 
 ========  ===============================================================  ==============================
 Chains    Flops                                                            Flops a chain
 ========  ===============================================================  ==============================
 0 to 31   chain ``8e + c`` is chain ``c`` of ``u_engine<e>`` (e = 0 to 3)  815 or 816
 32 to 46  the top's core-domain flops                                      1,453 or 1,454 (21,807 in all)
-47 to 49  the top's fabric-domain flops                                    1,018 or 1,019 (3,056 in all)
-50        the top's reference-domain flops                                 321
+47 to 49  the top's fabric-domain flops                                    1,102, 1,019, 1,019 (3,140 in all)
+50        the top's reference-domain flops                                 338
 ========  ===============================================================  ==============================
 
 ``test_mode`` may change only while all three resets are asserted, and the
@@ -491,9 +500,22 @@ sign-off items. They are listed below.
    * - small objects
      - objects of 64 bytes reach about 16 bytes per core cycle, against the
        target of 36 for objects of 256 bytes and more
-   * - objects lost on a core reset
-     - an object wholly inside the block at a core reset leaves no trace at
-       the ports (section 4.1)
+   * - last beat at a reset's assertion
+     - ``in_ready`` falls combinationally when a core reset is asserted,
+       asynchronously to ``fab_clk``. A fall within the bridge's 400 ps
+       before an edge can let the bridge take a last beat as accepted that
+       the block did not take, and that object is then neither dropped nor
+       counted as lost (design review, row L-4)
+   * - objects over 2^40 bytes
+     - an object closed at its offset overflow leaves the egress open flag
+       set, so the next core reset can count one object more as lost than
+       it loses (interface specification, section 8.3; design review, row
+       L-5). Not tested
+   * - power and IR drop
+     - sign-off adds the specification's macro power estimate to each
+       SRAM's own Liberty power (engine run S24: 51.6 mW of macro power, of
+       which 20.0 mW is the estimate for its eight macros), so the power
+       and static drop figures are conservative on that account
 
 The integrator must fill in the package and bump drop (section 5), the
 clock quality at the ports (section 3) and the PLL's lock time (section

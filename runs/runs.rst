@@ -52,6 +52,10 @@ macros. The records beside this file give cause and fix.
    T24    kepel_chk   GDS             -14.7      -0.41       met       not kept  not kept   151,925      21,577      clock_trunk.rst
    T25    kepel_chk   GDS             0.0        0.00        met       not kept  not kept   153,962      21,569      clock_trunk.rst
    T26    kepel_chk   GDS             0.0        0.00        met       none      0          152,197      21,665      clock_trunk.rst
+   T27    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,202      21,793      eco_lost_count.rst
+   T28    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,651      n/a         eco_lost_count.rst
+   T29    kepel_chk   ECO, GDS        -21.6      -0.28       met       none      0          153,318      n/a         eco_lost_count.rst
+   T30    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,198      21,793      eco_lost_count.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
@@ -93,6 +97,9 @@ The function runs of the sign-off command are listed in the table below.
    S21    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit 0cdcb7b
    S22    kepel_chk   release, on T26          SIGNOFF PASS; 31 passed, release bars, commit 2c727a8
    S23    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit 2c727a8
+   S24    chk_engine  whole, on E7             SIGNOFF PASS; 29 passed, commit cf6c457, engine of release 1.1
+   S25    kepel_chk   whole, on T27            stopped; frozen placement failed (29 cells a site off), 21 others passed
+   S26    kepel_chk   whole, on T30            see eco_lost_count.rst; setup +16.7 ps, hold +8.4 ps, frozen passed
    =====  ==========  =======================  ===========================================
 
 The CI steps were run on a clean clone of commit 95d7b64 with an empty home
@@ -192,3 +199,12 @@ build (release.rst): the top passed all 31 checks in 95 minutes, and the
 engine all 29 in 14 minutes, with the figures of S20 and S19. ``make
 handoff`` passed on that build, with 40 of 40 views in its manifest.
 
+S24 to S26 are the runs of release 1.1 (eco_lost_count.rst). S24 signed
+off the engine of release 1.0 again, on the build that the ECO top uses.
+S25 signed off the first ECO top, T27, until it was stopped after its
+frozen check had failed and every other check that had reported (21) had
+passed. S26 signs off the changed top T30. The CI steps on clean clones
+passed 21 of 22 at commit cf6c457 (the patched sources' design description
+was not yet written by ``make eco``) and 22 of 22 at commit 3d6cdb7, in
+about an hour, with the routed 1.0 DEFs and the T30 DEF byte for byte those
+of the runs above.

@@ -1,0 +1,140 @@
+..
+   ----------------------------------------------------------------------
+   eco_lost_count.rst   Release 1.1 ECO: count of objects lost at reset
+   ----------------------------------------------------------------------
+
+=====================================
+ECO of release 1.1: lost-object count
+=====================================
+
+Release 1.0 lost, with no descriptor and no count, every object that lay
+wholly inside the block when a core reset fell. Release 1.1 counts such
+objects in ``LOST_COUNT`` (interface specification, sections 5.2 and 8.3).
+The change was made as a functional ECO on the routed 1.0 top (T26), which
+keeps its placement, routing and clock tree. The engines do not change.
+
+1. Change and review
+====================
+
+The specification of the count was written first and reviewed by a
+reviewer with no part in it, before the RTL (design review, rows L-1 to
+L-12). The review found four faults that would have given a wrong count:
+a second reset during the egress flush could cancel a loss against an
+object open at both ports (L-1), repeated resets could wrap the count
+(L-2), the asynchronous path reset chose between multi-bit sums (L-3), and
+``in_ready`` falls combinationally at the reset's assertion (L-4, kept as a
+known limit). The RTL that followed is ``chk_lost`` with small changes to
+``chk_ingress``, ``chk_egress``, ``chk_regs`` and ``kepel_chk``, all in
+eco/lost_count.patch, with the bench cases and the model.
+
+2. ECO stage
+============
+
+The stage (flow/func_eco.tcl) starts from the routed 1.0 database. It runs
+the steps below.
+
+1. The patched copy of the sources is synthesized with the 1.0 script.
+2. flow/eco_netlist.py gives that netlist the routed top's scan: each flop
+   of the 1.0 top keeps its scan cell and chain place, and the new flops
+   join chain 47 (fabric) and chain 50 (reference) after the chain flop
+   nearest their logic. Synchronizer flops stay off the chains.
+3. The layout tool brings the netlist into the database. Registers pair by
+   name, cells that still serve stay with their wires, and dead cells go.
+4. Every 1.0 cell is held (no sizing, no removal, held in place). The new
+   cells are placed by wire length among them and legalized, new flops take
+   the nearest leaf of their clock tree and branch of the scan enable tree.
+5. After detailed routing, design and setup repair run on extracted wires,
+   on nets of new cells only. Scan inputs under 9 ps of hold in the flow get
+   one buffer beside their flop, because sign-off read the 1.0 top's closest
+   scan path (+1.3 ps, run S20) about 2 ps below the flow.
+6. The routed repair runs, fill is placed, and the final stage extracts and
+   writes the views as for the 1.0 top.
+
+3. Runs
+=======
+
+The ECO builds are listed below, each on the routed 1.0 top T26 (DEF
+digest in eco/base_defs.sha256), with the flow's slack after the stage.
+Cells added and removed are the stage's own count (10_eco_cells.rpt),
+without fill.
+
+=====  =======  ===========  ==========  =========  ==============  ===============================================
+Run    Commit   Cells added  Removed     Resized    Slack (ps)      Result
+=====  =======  ===========  ==========  =========  ==============  ===============================================
+T27    cf6c457  1,050        45          0          +10.5, +9.1     sign-off S25: frozen placement failed, 29 cells
+                                                                    of the 1.0 top one site off
+T28    725fad4  1,499        45          0          +6.0, +10.6     frozen passed; the routed repair padded 541 hold
+                                                                    ends (451 buffers)
+T29    58dbab5  1,166        45          0          -21.6 (core)    a 20 ps setup aim buffered 1.0 core nets
+T30    bbaf222  1,046        45          0          +4.1, +9.1      sign-off S26
+=====  =======  ===========  ==========  =========  ==============  ===============================================
+
+Slack is the flow's setup and hold after the routed repair, on its own
+extraction, worst over every clock. The moved cells of T27 came from the
+setup repair's legalization, which moved 1.0 cells that were not held
+(found by printing their places after each step); holding them as LOCKED
+was not enough, since the legalizer lets a LOCKED cell give way, so they are
+held FIRM (DEF FIXED) from the netlist update on. The 1.0 DEFs of both
+levels and the T27 ECO DEF came out byte for byte in the CI run on a clean
+clone of cf6c457.
+
+The cells that T30 adds are 135 flops (101 on scan chains, 34 synchronizer
+stages off them), 540 gates of the patched netlist, 330 buffers of design
+and setup repair, 43 buffers on scan inputs for hold and 2 hold buffers of
+the routed repair, 1,046 in all. The 45 cells removed are gates and
+buffers of the 1.0 netlist that the patched netlist no longer uses; the
+sign-off configuration lists them under [frozen] except. Chain 47 grows
+from 1,018 to 1,102 flops and chain 50 from 321 to 338.
+
+4. Checks and sign-off
+======================
+
+On T30 the checks below ran, each on the build of commit bbaf222 that a
+clean clone's CI steps had made.
+
+================================  ==============================================================
+Check                             Result
+================================  ==============================================================
+Equivalence with the patched RTL  EQUIVALENT (eqcheck, scan_en held 0, scan outputs removed)
+Scan shift, all 51 chains         PASS; chain 47 has 1,102 flops, chain 50 338
+Reset simulation                  PASS
+Flat timing                       PASS; +4.0 ps setup (1.0: +7.6), +9.0 ps hold (1.0: +5.2)
+PLL timing and halo               PASS; least hold +21.2 ps, no cell or foreign net in the halo
+Partition budgets                 FAIL; scan_out at the slow corner -0.5 ps (1.0: +0.4 ps)
+Clock report                      fab_clk register skew 59.1 ps slow (1.0: 19.3 ps)
+Layout and floorplan checks       PASS
+Hand-off views                    40 of 40; LEF byte for byte that of T26
+================================  ==============================================================
+
+The whole sign-off run S26 (``signoff run signoff/kepel_chk_eco.toml -j
+8``) had passed 21 checks, none failed, when this record was written. Its
+lines so far read::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  crossings    9 of 9 items passed, 511 s
+   PASS  frozen       7 of 7 items passed, 616 s
+   PASS  equiv        6 of 6 items passed, 650 s
+   PASS  bench        16 of 16 items passed, 912 s
+   PASS  coverage     4 of 4 items passed, 1774 s
+   PASS  slack        48 of 48 items passed, 2534 s
+   PASS  gatesim      24 of 24 items passed, 2935 s
+   PASS  lvs          7 of 7 items passed, 3105 s
+
+The other passed checks are rebuilt, design, size, structure, placement,
+rtl, grid, electrical, parasitics, corners, power and macros; antenna does
+not apply. Mutants, routing, IR drop, DRC, the clock and constraint
+checks, the goals, the levels and the record had not reported. Its timing
+reports give +16.7 ps of setup at the slow corner (1.0: +16.7 ps) and
++8.4 ps of hold at the fast corner (1.0: +1.3 ps, the scan path that now
+has a buffer), in both modes, against the ECO's goal of 5 ps.
+
+Before and after the ECO, in sign-off:
+
+==================  ===============  ===============
+Figure              1.0 (S20, T26)   1.1 (S26, T30)
+==================  ===============  ===============
+Setup, slow         +16.7 ps         +16.7 ps
+Hold, fast          +1.3 ps          +8.4 ps
+Cells, routed       152,197          153,198
+Scan flops          25,184           25,285
+==================  ===============  ===============
