@@ -207,26 +207,19 @@ sent and what it saw at ``out_``. ``DROP_COUNT``, ``ABORT_COUNT`` and
 ---------------------------------
 
 At power-up ``test_mode`` and ``scan_en`` must be 0 before any reset is
-released. After ``ref_rst_n`` rises the block runs the PLL sequence with the
-default divider, in the steps below, and every later write to ``PLL_CTRL``
-that changes ``DIV`` or ``BYPASS`` runs it again.
+released. A register reset sets the PLL pins to the default divider (141),
+and after ``ref_rst_n`` rises the block runs the PLL sequence of the
+interface specification, section 6. Every later write to ``PLL_CTRL`` that
+changes ``DIV`` or ``BYPASS`` runs it again. The sequence holds the core in
+reset and ``in_ready`` low until the PLL has locked and the mask pair is
+loaded into the core.
 
-====  ===============================================================  ========================================
-Step  Action                                                           Length
-====  ===============================================================  ========================================
-1     core reset asserted, ``STATUS`` bit 4 set, ``in_ready`` low      1 reference cycle
-2     ``DIV`` (141 after reset) and ``BYPASS`` (0) applied to the PLL  at the end of step 1
-3     settling                                                         64 reference cycles
-4     wait for ``LOCK``, skipped in bypass                             the PLL's lock time
-5     core reset released, mask pair loaded into the core              a few reference cycles
-6     ``in_ready`` rises                                               after the load
-====  ===============================================================  ========================================
-
-With the PLL model, which locks 200 reference cycles after step 2, the
-block is ready about 2 us after ``ref_rst_n`` rises. The lock time of the
-real PLL must be filled in by the integrator from its data sheet. A loss of
-``LOCK`` while running asserts the core reset and restarts the settling.
-Software should change ``PLL_CTRL`` only while no object is in flight.
+With the PLL model, which locks 200 reference cycles after its divider pins
+change, the block is ready within about 2 us of the rise of ``ref_rst_n``.
+The lock time of the real PLL must be filled in by the integrator from its
+data sheet. A loss of ``LOCK`` while running asserts the core reset and
+restarts the settling. Software should change ``PLL_CTRL`` only while no
+object is in flight.
 
 5. Supplies and bumps
 =====================
@@ -498,8 +491,14 @@ sign-off items. They are listed below.
      - typical-only models, derated by 10%. Every figure that rests on them
        is an estimate
    * - small objects
-     - objects of 64 bytes reach about 16 bytes per core cycle, against the
-       target of 36 for objects of 256 bytes and more
+     - objects of 64 bytes reach about 16 bytes per core cycle at 16
+       positions, against the target of 36. The rate at 8 positions has not
+       been measured (Kepel-CHK specification, section 11.1)
+   * - dense mask pairs
+     - the throughput target applies to mask pairs of at least 8 loose bits.
+       A denser pair overflows the engine's hit list in most segments and
+       can fall below the target. No run reports its rate (Kepel-CHK
+       specification, section 11.1)
    * - last beat at a reset's assertion
      - ``in_ready`` falls combinationally when a core reset is asserted,
        asynchronously to ``fab_clk``. A fall within the bridge's 400 ps

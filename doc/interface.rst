@@ -82,25 +82,26 @@ The pins follow the fabric bridge's order, west to east: for ``k`` from 0 to
 
 The north ports are listed below in pin order, west to east.
 
-==========  ===  =====  =================================  ======  =======================================
-Port        Dir  Width  Clock                              Budget  Function
-==========  ===  =====  =================================  ======  =======================================
+==========  ===  =====  =================================  ============  =======================================
+Port        Dir  Width  Clock                              Budget        Function
+==========  ===  =====  =================================  ============  =======================================
 ref_clk     in   1      reference clock, PLL reference
 ref_rst_n   in   1      register domain reset, active low
 core_rst_n  in   1      core domain reset, active low
-reg_req     in   1      ref_clk                            5 ns    register request
-reg_ack     out  1      ref_clk                            5 ns    register acknowledge
-reg_write   in   1      ref_clk                            5 ns    1 write, 0 read
-reg_addr    in   8      ref_clk                            5 ns    byte address, bits [1:0] ignored
-reg_wdata   in   32     ref_clk                            5 ns    write data
-reg_rdata   out  32     ref_clk                            5 ns    read data, 0 outside a read acknowledge
+reg_req     in   1      ref_clk                            5 ns          register request
+reg_ack     out  1      ref_clk                            5 ns          register acknowledge
+reg_write   in   1      ref_clk                            5 ns          1 write, 0 read
+reg_addr    in   8      ref_clk                            5 ns          byte address, bits [1:0] ignored
+reg_wdata   in   32     ref_clk                            5 ns          write data
+reg_rdata   out  32     ref_clk                            5 ns          read data, 0 outside a read acknowledge
 test_mode   in   1      1 in scan, PLL bypassed
-scan_en     in   1      all                                10 ns   scan shift enable
-scan_in     in   51     all                                10 ns   scan chain inputs
-scan_out    out  51     all                                10 ns   scan chain outputs
-==========  ===  =====  =================================  ======  =======================================
+scan_en     in   1      all                                              scan shift enable
+scan_in     in   51     all                                3 ns (shift)  scan chain inputs
+scan_out    out  51     all                                3 ns (shift)  scan chain outputs
+==========  ===  =====  =================================  ============  =======================================
 
-``test_mode`` and ``scan_en`` are 0 in functional operation. The PLL supply
+``test_mode`` and ``scan_en`` are held at 1 through shift and at 0 in
+functional operation, so neither has a budget. The PLL supply
 ``VDDPLL`` comes from its own bump and is not a signal port.
 
 4. Streams
@@ -127,10 +128,10 @@ ignored. ``in_obj`` is taken from the first beat and ignored on the others.
 Objects are beat aligned, so a beat never holds bytes of two objects. An
 object holds 1 byte to 2^40 bytes.
 
-``in_first`` is required on every first beat, but outside a drop the block
-does not check it. A beat that follows a last beat starts an object, and
-``in_first`` on a beat of an open object is ignored (the beat continues the
-object). ``in_first`` decides only where a drop ends (section 8.2).
+``in_first`` must be 1 on the first beat of every object and 0 on every
+other beat, because it decides where a drop ends (section 8.2). Outside a
+drop the block does not check it, and a beat that follows a last beat starts
+an object.
 
 4.3 Mask pair of an object
 --------------------------
@@ -146,7 +147,11 @@ always chunked with both masks of one pair.
 The egress stream carries every byte of every object that is not lost to a
 reset, in order. Beat ``k`` of an object at the output holds the same bytes as
 beat ``k`` at the input. Bytes past the object's end in its last beat are 0.
-``out_last`` is 1 on the last beat of an object.
+``out_last`` is 1 on the last beat of an object. No byte of a segment
+(Kepel-CHK specification, section 2.5) leaves at ``out_`` before the
+segment's last byte, its 16,384th or the object's last, has been accepted at
+``in_``, so while the bridge pauses inside an object up to 16 KiB of it stay
+in the block.
 
 ``out_cut[j]`` = 1 marks byte ``j`` of the beat as the last byte of a chunk.
 The last byte of an object is always marked. A beat holds at most one other
@@ -180,9 +185,10 @@ its beats are not sent.
 
 The two output streams are independent except that a chunk's descriptor never
 comes before the chunk's last beat. Data may run ahead of the descriptors by
-as many chunks as the block's queues hold. When ``dsc_ready`` stays low, data
-keeps flowing until those queues are full, then ``out_valid`` stays low until
-descriptors are taken. When ``out_ready`` stays low, ``dsc_valid`` stays low once the next descriptor
+up to five chunks. When ``dsc_ready`` stays low, data keeps flowing until five
+delivered chunks wait for their descriptors, and ``out_valid`` then stays low
+before the last beat of the next chunk until descriptors are taken. When
+``out_ready`` stays low, ``dsc_valid`` stays low once the next descriptor
 waits for its data. Neither stream loses, repeats or reorders an item, and the
 testbench must accept any lag between them within these rules.
 
@@ -243,13 +249,17 @@ Bit  Name           Access  Meaning
 ===  =============  ======  ==================================================================================
 
 Bits 1 and 2 are set when ``DROP_COUNT`` or ``ABORT_COUNT`` moves to a value
-other than 0. Both counters live in the fabric domain and are read through
-Gray-coded synchronizers, so a read can lag an event by a few reference
-cycles. Only a fabric reset clears them, and it does not set the bits. A
-register reset or a core reset leaves the counters as they are. A register
-reset clears the bits, and the counters read their fabric value again once
-the synchronizers have passed it. A counter held at 0xFFFF does not set its
-bit again.
+other than 0. Both counters live in the fabric domain. ``DROP_COUNT`` rises
+at the first rising edge of ``fab_clk`` after the first discarded beat of an
+object is accepted, and ``ABORT_COUNT`` at the first rising edge after an
+abort descriptor is accepted. They are read through Gray-coded two-flop
+synchronizers. A read returns a value that the counter held within one
+fabric cycle before the rising edge of ``ref_clk`` that precedes the first
+edge at which ``reg_req`` is high. Only a fabric reset clears them, and it
+does not set the bits. A register reset or a core reset leaves the counters
+as they are. A register reset clears the bits, and the counters read their
+fabric value again once the synchronizers have passed it. A counter held at
+0xFFFF does not set its bit again.
 
 5.3 Apply bit and shadow
 ------------------------
@@ -259,8 +269,11 @@ themselves. A write of 1 to ``APPLY`` bit 0 copies the pending pair to
 ``ACTIVE_STRICT`` and ``ACTIVE_LOOSE`` at once, and requests a transfer of the
 active pair to the core shadow through a four-phase handshake between the
 reference and core domains. ``APPLY`` reads 1 from the write until the core
-shadow holds the pair and the handshake has ended. The transfer takes a few reference cycles, and longer
-while the core is in reset.
+shadow holds the pair and the handshake has ended. While the core runs,
+``APPLY`` reads 0 within 24 reference cycles of the acknowledge of the write
+at a ``DIV`` of 20 or more, and within 32 at a ``DIV`` of 10 to 19 or in
+bypass. The transfer takes longer at a lower ``DIV`` and while the core is in
+reset.
 
 An object whose first beat is accepted at ``in_`` after ``APPLY`` reads 0 is
 chunked with the new pair. Any object accepted before that point may be
@@ -271,23 +284,30 @@ not check.
 6. PLL control
 ==============
 
-``PLL_CTRL`` sets the PLL's divider and bypass. Its value reaches the PLL pins
-only through the sequence below, which runs whenever the register differs from
-the values at the pins.
+``PLL_CTRL`` sets the PLL's divider and bypass. ``DIV`` must be a value at
+which the PLL locks (1 to 255 with the PLL model). The register's value
+reaches the PLL pins only through the sequence below, which runs whenever the
+register differs from the values at the pins. While the core runs, step 1
+begins within three reference cycles of the acknowledge of the write. A
+sequence under way runs to its end, lock included, before a new value is
+applied (section 9).
 
-====  ============================================================  ========================================================
+====  ============================================================  ==================================================================
 Step  Action                                                        Length
-====  ============================================================  ========================================================
+====  ============================================================  ==================================================================
 1     core reset asserted, ``STATUS`` bit 4 = 1, ``in_ready`` low   1 reference cycle
 2     new ``DIV`` and ``BYPASS`` applied to the PLL pins            at the end of step 1
 3     settling                                                      64 reference cycles
-4     wait for ``LOCK`` (skipped in bypass)                         until 200 reference cycles after step 2 in the PLL model
-5     core reset released, shadow loaded again, ``in_ready`` rises  a few cycles
-====  ============================================================  ========================================================
+4     wait for ``LOCK`` (skipped in bypass)                         until 200 reference cycles after the pins change in the PLL model
+5     core reset released, shadow loaded again, ``in_ready`` rises  at most 60 reference cycles at a ``DIV`` of 10 or more, or in bypass
+====  ============================================================  ==================================================================
 
 A loss of ``LOCK`` while running asserts the core reset and restarts the
 settling. A write of the values already applied starts no sequence. The same
-sequence runs after a register reset, with ``DIV`` = 141 and ``BYPASS`` = 0. A
+sequence runs after a register reset, with ``DIV`` = 141 and ``BYPASS`` = 0.
+A register reset returns the pins to these values at the first rising edge
+of ``ref_clk`` in the reset at which ``test_mode`` is 0. Step 2 then changes
+nothing, and the lock wait of a changed divider counts from that edge. A
 core reset empties the data path (section 8.2), so software should change
 ``PLL_CTRL`` only while no object is in flight.
 
@@ -311,12 +331,16 @@ at least their minimum length after it falls.
 asserted at any time, alone or together, without reference to any clock. Each
 must be held low for at least 100 ns. The length is derived in the Kepel-CHK
 specification, section 6.3. No port accepts a transfer while the logic behind
-it is in reset. The resets that hold each handshake low are listed below. A
-beat or descriptor already presented is held until it is accepted, as the
-handshake requires, except when ``fab_rst_n`` resets the bridge as well.
+it is in reset. The resets that hold each handshake low are listed below.
+``in_ready`` falls at the assertion of each of them. ``out_valid`` and
+``dsc_valid`` are 0 from the first rising edge of ``fab_clk`` after the
+assertion of ``fab_rst_n``, because each port is driven by a multiplexer of
+two flops (section 3.1). A beat or descriptor already presented is held
+until it is accepted, as the handshake requires, except when ``fab_rst_n``
+resets the bridge as well.
 
 =========  ============================================================================================
-Signal     Held at 0 from the assertion until the release of
+Signal     Held at 0 until the release of
 =========  ============================================================================================
 in_ready   ``fab_rst_n``, ``core_rst_n``, ``ref_rst_n`` (through the PLL sequence)
 out_valid  ``fab_rst_n``, and ``core_rst_n`` or ``ref_rst_n`` once a beat already presented is accepted
@@ -344,8 +368,9 @@ What a reset of each domain alone does at the ports is given below.
        output object (section 8.3). After the release the shadow is loaded
        again, then ``in_ready`` rises.
    * - fab_rst_n
-     - ``in_ready``, ``out_valid`` and ``dsc_valid`` fall at once and the
-       data path is emptied. Registers and the shadow keep their values. The
+     - ``in_ready`` falls at once, ``out_valid`` and ``dsc_valid`` at the
+       first rising edge of ``fab_clk`` after the assertion, and the data
+       path is emptied. Registers and the shadow keep their values. The
        fabric bridge is reset by the same signal, so no abort descriptor is
        sent and the egress starts with no open object. ``DROP_COUNT`` and
        ``ABORT_COUNT`` return to 0.
@@ -391,9 +416,11 @@ trace at the ports. This is a known weakness of the design.
 A register request that is high when ``ref_rst_n`` rises, or raised in the
 first cycle after, is performed once, and ``reg_ack`` rises at most five
 rising edges of ``ref_clk`` after ``ref_rst_n`` rises. The ingress accepts a
-beat in the first cycle that ``in_ready`` is high after a reset. There is no
-fixed delay before it rises, because it waits for the shadow and, after a
-register reset, for the PLL sequence. The egress may be ready in any cycle.
+beat in the first cycle that ``in_ready`` is high after a reset. While no PLL
+sequence is under way and the core runs at a ``DIV`` of 10 or more or in
+bypass, ``in_ready`` rises at most 60 reference cycles after the release of
+``core_rst_n`` or ``fab_rst_n``. After a register reset it rises at step 5 of
+the PLL sequence (section 6). The egress may be ready in any cycle.
 
 9. Requests that meet
 =====================
@@ -410,7 +437,9 @@ testbench must accept both.
      - Outcome
    * - ``APPLY`` written while an object is being sent
      - the object keeps the pair taken at its first beat. Which of the
-       objects accepted before ``APPLY`` reads 0 take the new pair is free
+       objects accepted before ``APPLY`` reads 0 take the new pair is free,
+       but in object order: once an object takes the new pair, every later
+       one does
    * - ``APPLY`` written while a transfer is in flight
      - ``ACTIVE_*`` change at once and a second transfer follows the first.
        ``APPLY`` reads 1 until the core holds the last applied pair
@@ -424,8 +453,11 @@ testbench must accept both.
    * - counter at 0xFFFF
      - holds at 0xFFFF
    * - ``PLL_CTRL`` written during its own sequence
-     - the register takes the new value, and the core stays in reset until
-       the PLL runs at the last value written
+     - the register takes the new value. The sequence under way ends at its
+       lock, then the sequence runs again with the last value written, and
+       the core stays in reset until the PLL runs at it, at most two
+       sequences after the last write. After a divider at which the PLL
+       does not lock, only a register reset releases the core
    * - ``PLL_CTRL`` written with the applied values
      - no sequence, no core reset
    * - ``ref_rst_n`` during a register handshake
@@ -439,14 +471,12 @@ testbench must accept both.
        release, ``in_ready`` stays low until then
    * - ``ref_rst_n`` during a PLL sequence
      - the sequence starts again with the defaults
-   * - ``in_first`` on a beat of an open object
-     - ignored, the beat continues the object
    * - a beat without ``in_first`` after a last beat, outside a drop
      - starts an object
    * - ``in_first`` and ``in_last`` on one beat
      - a one-beat object
    * - ``dsc_ready`` low while egress data flows
-     - data continues until the queues are full, descriptors follow in order
+     - data continues up to five chunks ahead, descriptors follow in order
        (section 4.6)
    * - ``out_ready`` low while descriptors wait
      - descriptors of undelivered chunks wait for their data
