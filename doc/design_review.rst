@@ -303,8 +303,9 @@ column hold the cases listed; section 3 gives which pass.
      - The path reset is asserted asynchronously and chose between multi-bit
        sums, so a fall near a clock edge could split the bits of a count.
      - high
-     - ``chk_lost`` sees the path reset through a two-flop synchronizer of
-       its own, and registers its three events.
+     - ``chk_lost`` sees the path reset through the top's two-flop
+       synchronizer of it (``u_fab_path_sync``, see L-14), and registers
+       that and its three events.
      - Sign-off crossings check; reset simulation
    * - L-4
      - ``in_ready`` falls combinationally at the asynchronous assertion. A
@@ -374,13 +375,37 @@ column hold the cases listed; section 3 gives which pass.
      - Each stated in section 5.2, 8.3 or 9, or in section 6.2 of the
        Kepel-CHK specification.
      - ``+test=resets``, ``+test=registers``
+   * - L-13
+     - A second core reset while the ingress discarded the rest of an
+       object set ``drop_start`` again, so the next discarded beat of the
+       same object counted a second drop in ``DROP_COUNT``.
+     - high
+     - A core reset keeps ``drop_start`` while the ingress is dropping.
+     - ``+test=resets`` (second core reset during a drop, ``DROP_COUNT``
+       checked exactly)
+   * - L-14
+     - The descriptor side of the egress saw the path reset at its
+       asynchronous assertion: ``drained``, ``desc_pop`` and ``flush`` read
+       it, and it cleared the descriptor pointer synchronizer at once. A
+       second core reset in the first cycle of an abort descriptor's
+       presentation withdrew ``dsc_valid`` between edges, and an assertion
+       close to an edge could split ``hold_count`` and the hold queue.
+     - high
+     - The fabric port logic that keeps its state through a core reset sees
+       the path reset only through ``u_fab_path_sync``, a two-flop
+       synchronizer in the top, and the descriptor write pointer takes a
+       third stage, so that the core side's return to 0 reaches the pops
+       after they have stopped. ``in_ready`` keeps its combinational fall
+       (L-4).
+     - ``+test=resets`` (second core reset in the first cycle of an abort
+       descriptor's presentation)
 
 The reviewer also found no fault in 23 worked cases, among them a reset in
 each cycle around an object's first beat at ``out_`` and its last beat at
 ``in_``, one-beat objects, a fabric reset in either order with a core reset,
 the register reset, and the bound of 8 + L fabric cycles, which holds with
-at most 3 + L. The timing of ``DROP_COUNT`` and ``ABORT_COUNT`` against
-their port events is not stated, and this release leaves it so.
+at most 3 + L. Rows L-13 and L-14 were found later, on the release 1.1
+RTL after its ECO, and their fixes are part of the release patch.
 
 2. Checked and found sound
 ==========================
