@@ -23,11 +23,11 @@ The figures in these notes come from the routed runs T26 (top) and E7
 (engine), and each names the run or check that gave it. Both levels are
 signed off (runs S19 and S20) and released as 1.0 at commit 2c727a8
 (release runs S22 and S23), and section 10 lists the known limits.
-Release 1.1, not yet released, changes the top by an ECO (layout T30) that
+Release 1.1, not yet released, changes the top by an ECO (layout T34) that
 keeps T26's outline, pins, placement, clock tree and power grid and adds
 ``LOST_COUNT``. Its hand-off views come from ``make handoff
 TOP_DIR=build/kepel_chk_eco``, and its LEF is byte for byte that of T26.
-Figures that the ECO changes name T30 or its sign-off run S26.
+Figures that the ECO changes name T34 or its sign-off run S28.
 
 .. figure:: images/kepel_chk_T26_layout.png
    :width: 600
@@ -447,7 +447,7 @@ run and on the top alone, with 21.1 ps of hold to spare at the fast corner
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
 bypass the PLL, so every chain runs on the reference clock. The 51 chains
 map to the ports as below. Each chain holds flops of one clock domain only
-and needs no lockup latch. The flop counts are those of runs T30 (the top
+and needs no lockup latch. The flop counts are those of runs T34 (the top
 of release 1.1) and E7.
 
 ========  ===============================================================  ==============================
@@ -455,7 +455,7 @@ Chains    Flops                                                            Flops
 ========  ===============================================================  ==============================
 0 to 31   chain ``8e + c`` is chain ``c`` of ``u_engine<e>`` (e = 0 to 3)  815 or 816
 32 to 46  the top's core-domain flops                                      1,453 or 1,454 (21,807 in all)
-47 to 49  the top's fabric-domain flops                                    1,102, 1,019, 1,019 (3,140 in all)
+47 to 49  the top's fabric-domain flops                                    1,104, 1,019, 1,019 (3,142 in all)
 50        the top's reference-domain flops                                 338
 ========  ===============================================================  ==============================
 
@@ -491,14 +491,17 @@ sign-off items. They are listed below.
      - typical-only models, derated by 10%. Every figure that rests on them
        is an estimate
    * - small objects
-     - objects of 64 bytes reach about 16 bytes per core cycle at 16
-       positions, against the target of 36. The rate at 8 positions has not
-       been measured (Kepel-CHK specification, section 11.1)
+     - objects of 64 bytes reach 15,996 bytes per 1,000 core cycles at 16
+       positions and 14,621 at 8 (run P1), against targets of 36,000 and
+       18,000 (Kepel-CHK specification, section 11.1)
    * - dense mask pairs
-     - the throughput target applies to mask pairs of at least 8 loose bits.
-       A denser pair overflows the engine's hit list in most segments and
-       can fall below the target. No run reports its rate (Kepel-CHK
-       specification, section 11.1)
+     - the throughput target applies to mask pairs of at least 8 loose
+       bits, and run P1 met it at 8 loose bits at both sizes. A denser pair
+       overflows the engine's hit list in most segments and falls below the
+       target. Under the default strict mask, with random objects of 60 to
+       120 KiB, run P1 gave 28,310 bytes per 1,000 core cycles at 7 loose
+       bits and 20,065 at 6 at 16 positions, and 14,218 and 9,975 at 8
+       positions (Kepel-CHK specification, section 11.1)
    * - last beat at a reset's assertion
      - ``in_ready`` falls combinationally when a core reset is asserted,
        asynchronously to ``fab_clk``. A fall within the bridge's 400 ps

@@ -101,6 +101,11 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py $(BUILD)/chk_engine/final
 $(ECO_SRC)/design.json: $(ECO_SRC)/applied scripts/eco_design.py
 	@python3 scripts/eco_design.py $(ECO_SRC)/tree/designs/kepel_chk.json $(ECO_SRC)/tree $@
 
+# Throughput by mask pair on the patched bench, outside CI and sign-off
+.PHONY: sim-throughput
+sim-throughput: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory -C $(ECO_SRC)/tree -f $(CURDIR)/mk/sim.mk throughput-runs SIM_SEED=$(SIM_SEED)
+
 # Chain summary of the changed top for its scan shift simulation, made
 # after the ECO stage. The routed files are read, never named as targets,
 # so that this does not start a rebuild of that stage.

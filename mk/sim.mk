@@ -28,7 +28,7 @@ SIM_CHECK = last=$$(grep -v '^- ' $$log | tail -n 1); \
     echo "FAIL $$test ($$ms ms, exit $$status): $$(grep -m 1 -E 'ERROR|%Error|Assertion|BENCH FAIL' $$log)"; failed=1; \
   fi
 
-.PHONY: sim sim-build sim-four-state sim-positions8
+.PHONY: sim sim-build sim-four-state sim-positions8 throughput-runs
 
 # The design's immediate assertions are compiled in, so a decision later
 # than the round trip or a cut FIFO overrun stops the run.
@@ -99,5 +99,48 @@ sim-positions8: $(SIM8_BINARY)
 	  $(SIM_CHECK); \
 	  grep -h '^FIGURE positions' $$log | grep -qx 'FIGURE positions 8' \
 	    || { echo "FAIL $$test: the build does not report 8 positions"; failed=1; }; \
+	done; \
+	test $$failed = 0
+
+# ----------------------------------------------------------------------
+# Throughput by mask pair
+# ----------------------------------------------------------------------
+
+# Workload runs with the default strict mask and loose masks of 11, 8, 7
+# and 6 bits over objects of 60 to 120 KiB, then the 64-byte run, at 16
+# and at 8 positions. It is not part of sign-off or CI. The options exist
+# in the bench of release 1.1, so make sim-throughput runs this in the
+# patched copy, and a run that reports no applied pair fails.
+THROUGHPUT_DIR     := $(SIM_DIR)/throughput
+THROUGHPUT_LOOSE   := FFE00000 FF000000 FE000000 FC000000
+THROUGHPUT_OPTIONS := +strict_mask=FFFE0000 +object_min=61440 +object_max=122880 +workload_bytes=4800000
+
+throughput-runs: $(SIM_BINARY) $(SIM8_BINARY)
+	@mkdir -p $(THROUGHPUT_DIR)
+	@failed=0; \
+	printf '%-9s  %-8s  %-13s  %16s  %10s  %8s\n' positions loose run bytes_per_kcycle bytes cycles; \
+	for binary in $(SIM_BINARY) $(SIM8_BINARY); do \
+	  for loose in $(THROUGHPUT_LOOSE) default; do \
+	    if [ $$loose = default ]; then \
+	      test=small_objects; options="+test=small_objects"; \
+	    else \
+	      test=workload; options="+test=workload $(THROUGHPUT_OPTIONS) +loose_mask=$$loose"; \
+	    fi; \
+	    start=$$(date +%s%N); \
+	    $$binary $$options +seed=$(SIM_SEED) > $(THROUGHPUT_DIR)/run.log 2>&1; \
+	    status=$$?; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    positions=$$(sed -n 's/^FIGURE positions //p' $(THROUGHPUT_DIR)/run.log); \
+	    log=$(THROUGHPUT_DIR)/$${test}_$${positions}_$$loose.log; \
+	    mv $(THROUGHPUT_DIR)/run.log $$log; \
+	    result=$$($(SIM_CHECK)); \
+	    case $$result in PASS*) ;; *) echo "$$result"; failed=1;; esac; \
+	    if [ $$test = workload ] && [ $$loose != FFE00000 ] && ! grep -q "masks 0x" $$log; then \
+	      echo "FAIL $$log: the bench applied no mask pair"; failed=1; \
+	    fi; \
+	    printf '%-9s  %-8s  %-13s  %16s  %10s  %8s\n' "$$positions" $$loose $$test \
+	      "$$(sed -n 's/^FIGURE bytes_per_kcycle //p' $$log)" \
+	      $$(sed -n 's/.*measured \([0-9]*\) bytes over \([0-9]*\) core cycles/\1 \2/p' $$log); \
+	  done; \
 	done; \
 	test $$failed = 0

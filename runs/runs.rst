@@ -56,6 +56,10 @@ macros. The records beside this file give cause and fix.
    T28    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,651      n/a         eco_lost_count.rst
    T29    kepel_chk   ECO, GDS        -21.6      -0.28       met       none      0          153,318      n/a         eco_lost_count.rst
    T30    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,198      21,793      eco_lost_count.rst
+   T31    kepel_chk   ECO, GDS        -44.0      -0.90       met       none      0          154,091      n/a         eco_lost_count.rst
+   T32    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,758      n/a         eco_lost_count.rst
+   T33    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,717      n/a         eco_lost_count.rst
+   T34    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,250      21,801      eco_lost_count.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
@@ -208,3 +212,52 @@ passed 21 of 22 at commit cf6c457 (the patched sources' design description
 was not yet written by ``make eco``) and 22 of 22 at commit 3d6cdb7, in
 about an hour, with the routed 1.0 DEFs and the T30 DEF byte for byte those
 of the runs above.
+
+The throughput runs are listed in the table below. P1 and P2 are each one
+``make sim-throughput``, with ``SIM_SEED=1`` and ``SIM_SEED=2``, on the
+patched sources of release 1.1, whose RTL is that of layout T34 and whose
+bench takes options that set the pair. It builds the patched testbench at 16 and at 8 positions and runs the workload under the
+default strict mask (0xFFFE0000) with random objects of 60 to 120 KiB and
+about 4.8 MB in all, then the 64-byte run, with the fabric always ready. A
+figure is the bytes emitted per 1,000 core cycles from the first 200,000
+bytes out until the last input beat, and the table gives the bytes and
+cycles that it rests on. Every case passed its checks against the reference
+model, which takes a pair other than the default as read back from the
+active mask registers.
+
+.. table:: Throughput runs
+
+   =========  =============  ==========  =======  =========  =========  =======  =========  =========
+   Positions  Bench run      Loose mask  P1 rate  P1 bytes   P1 cycles  P2 rate  P2 bytes   P2 cycles
+   =========  =============  ==========  =======  =========  =========  =======  =========  =========
+   16         workload       0xFFE00000  45,286   4,534,972  100,141    45,349   4,582,657  101,053
+   16         workload       0xFF000000  44,991   4,543,654  100,990    44,764   4,583,361  102,390
+   16         workload       0xFE000000  28,310   4,543,654  160,496    28,745   4,583,361  159,450
+   16         workload       0xFC000000  20,065   4,543,654  226,444    20,623   4,583,361  222,249
+   16         small_objects  0xFFE00000  15,996   155,200    9,702      15,996   155,200    9,702
+   8          workload       0xFFE00000  28,058   4,534,972  161,627    28,084   4,575,105  162,909
+   8          workload       0xFF000000  26,118   4,543,654  173,964    26,497   4,583,361  172,974
+   8          workload       0xFE000000  14,218   4,543,654  319,563    14,454   4,583,361  317,100
+   8          workload       0xFC000000  9,975    4,543,654  455,506    10,385   4,583,297  441,351
+   8          small_objects  0xFFE00000  14,621   155,200    10,615     14,619   155,200    10,616
+   =========  =============  ==========  =======  =========  =========  =======  =========  =========
+
+The target is 36,000 at 16 positions and 18,000 at 8. It holds at 8 loose
+bits at both sizes. The 7-bit and 6-bit pairs and the 64-byte objects fall
+below it, and those runs report their figures as known limits, because the
+workload run fails on the target only for a pair of 8 loose bits or more.
+Each case can be run alone from the project's root after the build. The
+lines of P1 at 8 positions are shown below, and the 16-position lines use
+``build/tb/verilator``.
+
+.. code-block:: text
+
+   build/tb/positions8/verilator/kepel_chk_tb +test=workload +strict_mask=FFFE0000 +object_min=61440 +object_max=122880 +workload_bytes=4800000 +loose_mask=FFE00000 +seed=1
+   build/tb/positions8/verilator/kepel_chk_tb +test=workload +strict_mask=FFFE0000 +object_min=61440 +object_max=122880 +workload_bytes=4800000 +loose_mask=FF000000 +seed=1
+   build/tb/positions8/verilator/kepel_chk_tb +test=workload +strict_mask=FFFE0000 +object_min=61440 +object_max=122880 +workload_bytes=4800000 +loose_mask=FE000000 +seed=1
+   build/tb/positions8/verilator/kepel_chk_tb +test=workload +strict_mask=FFFE0000 +object_min=61440 +object_max=122880 +workload_bytes=4800000 +loose_mask=FC000000 +seed=1
+   build/tb/positions8/verilator/kepel_chk_tb +test=small_objects +seed=1
+
+The figures rest on the behavioural SRAM models and count cycles, not
+timing. The strict mask, backpressure and seeds beyond 2 were not varied.
+The longest case took 6.4 s in the simulator.
