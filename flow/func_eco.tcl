@@ -168,13 +168,91 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set moved_clocks 0
 set moved_enables 0
 foreach inst $new_cells {
-    incr moved_clocks [move_to_nearest $inst CLK $branches]
     incr moved_enables [move_to_nearest $inst SE $branches]
 }
-puts "new flops moved to a nearer clock leaf: $moved_clocks, scan enable branch: $moved_enables"
+puts "new flops moved to a nearer scan enable branch: $moved_enables"
+
+# New flops get leaf buffers of their own, as the tree builder would give
+# them: groups of at most the tree's cluster size within its cluster
+# diameter, each on a buffer like the nearest leaf's, fed from that leaf's
+# parent net. Hung on the nearest 1.0 leaves instead, 50 new flops loaded
+# one fabric leaf to 217 ps of clock slew against 60 ps, and spread over
+# leaves with room they were still up to 190 ps away at the slow corner.
+set clock_groups [dict create]
+foreach inst $new_cells {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+    }
+    set net_name [[$pin getNet] getName]
+    if {![regexp {^clknet_leaf_\d+_(.+)$} $net_name -> tree]} {
+        set tree $net_name
+    }
+    lassign [$inst getLocation] x y
+    set bin [list $tree [expr {int($x / ($clock_cluster_diameter * 1000))}] \
+                 [expr {int($y / ($clock_cluster_diameter * 1000))}]]
+    dict lappend clock_groups $bin $inst
+}
+
+set leaf_buffers 0
+dict for {bin members} $clock_groups {
+    set tree [lindex $bin 0]
+    for {set first 0} {$first < [llength $members]} {incr first $clock_cluster_size} {
+        set group [lrange $members $first [expr {$first + $clock_cluster_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set cx [expr {$sum_x / [llength $group]}]
+        set cy [expr {$sum_y / [llength $group]}]
+
+        set leaf ""
+        set leaf_distance 0
+        foreach branch $branches {
+            lassign $branch branch_tree net x y
+            if {$branch_tree ne $tree} {
+                continue
+            }
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$leaf eq "" || $distance < $leaf_distance} {
+                set leaf $net
+                set leaf_distance $distance
+            }
+        }
+        if {$leaf eq ""} {
+            continue
+        }
+        set leaf_driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf_driver [$iterm getInst]
+            }
+        }
+        set parent [[$leaf_driver findITerm A] getNet]
+
+        set name "eco_clkbuf_${leaf_buffers}_$tree"
+        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "eco_clknet_${leaf_buffers}_$tree"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        foreach inst $group {
+            set pin [$inst findITerm CLK]
+            $pin disconnect
+            $pin connect $net
+        }
+        incr leaf_buffers
+    }
+}
+puts "leaf buffers for new flops: $leaf_buffers"
+legalize_changed_cells $start_cells
 global_route -end_incremental
 global_connect
 report_stage 10_eco_groute

@@ -27,6 +27,30 @@ known limit). The RTL that followed is ``chk_lost`` with small changes to
 ``chk_ingress``, ``chk_egress``, ``chk_regs`` and ``kepel_chk``, all in
 eco/lost_count.patch, with the bench cases and the model.
 
+Two faults of the port logic after a second core reset were found on the
+patched RTL of layout T30 (design review, rows L-13 and L-14). A core reset
+while the ingress discarded the rest of an object set ``drop_start`` again,
+so ``DROP_COUNT`` counted the object twice. The egress descriptor side read
+the path reset at its asynchronous assertion (``drained``, ``desc_pop``,
+``flush`` and the clear of the descriptor pointer synchronizer), so a second
+reset in the first cycle of an abort descriptor's presentation withdrew
+``dsc_valid`` between edges, and an assertion close to an edge could split
+``hold_count``. The bench cases written for them failed on that RTL::
+
+   ERROR 99537.700 ns [resets] dsc_valid fell before the descriptor (object 0x63cfcb1c, offset 0, length 768, abort 1) was accepted
+   ERROR 102660.000 ns [resets] drop over two core resets: DROP_COUNT rose by 2 over both resets, expected 1
+
+The mend, in the same patch, keeps ``drop_start`` when a core reset meets a
+drop and gives the port logic that keeps its state through a core reset
+the path reset only through one two-flop synchronizer in the top
+(``u_fab_path_sync``). The egress descriptor side reads it directly, and
+the ingress framing and ``chk_lost`` register it once more, because the
+synchronizer sits at the egress end of the south edge. The descriptor write
+pointer takes a third stage, so that the core side's return to 0 reaches the
+pops only after they have stopped. ``in_ready`` and the egress read side,
+which holds nothing across a reset, still see the path reset at once. All
+twelve runs pass on the mended RTL (seed 1).
+
 2. ECO stage
 ============
 
@@ -47,8 +71,10 @@ the steps below.
    on nets of new cells only. Scan inputs under 9 ps of hold in the flow get
    one buffer beside their flop, because sign-off read the 1.0 top's closest
    scan path (+1.3 ps, run S20) about 2 ps below the flow.
-6. The routed repair runs, fill is placed, and the final stage extracts and
-   writes the views as for the 1.0 top.
+6. The routed repair runs, with hold repaired only where it fails, because a
+   repair round pads every end that meets hold by under its margin. Fill is
+   placed, and the final stage extracts and writes the views as for the 1.0
+   top.
 
 3. Runs
 =======
@@ -66,7 +92,15 @@ T27    cf6c457  1,050        45          0          +10.5, +9.1     sign-off S25
 T28    725fad4  1,499        45          0          +6.0, +10.6     frozen passed; the routed repair padded 541 hold
                                                                     ends (451 buffers)
 T29    58dbab5  1,166        45          0          -21.6 (core)    a 20 ps setup aim buffered 1.0 core nets
-T30    bbaf222  1,046        45          0          +4.1, +9.1      sign-off S26
+T30    bbaf222  1,046        45          0          +4.1, +9.1      sign-off S26 (not finished)
+T31    working  1,947        53          0          -44.0 (core)    first build of the mended port logic; a commit
+                                                                    unit input took an equal, slower signal
+T32    working  1,614        53          0          +1.3, +10.6     the commit input restored; the routed repair
+                                                                    padded narrow hold ends (451 buffers)
+T33    working  1,568        48          0          +0.4, +10.6     ingress and lost count register the path reset
+                                                                    copy; 467 hold buffers after a 0.3 ps miss
+T34    fca65f9  1,101        48          0          +0.4, +9.1      routed repair mends only failing hold; sign-off
+                                                                    S28
 =====  =======  ===========  ==========  =========  ==============  ===============================================
 
 Slack is the flow's setup and hold after the routed repair, on its own
@@ -85,6 +119,36 @@ the routed repair, 1,046 in all. The 45 cells removed are gates and
 buffers of the 1.0 netlist that the patched netlist no longer uses; the
 sign-off configuration lists them under [frozen] except. Chain 47 grows
 from 1,018 to 1,102 flops and chain 50 from 321 to 338.
+
+T31 to T34 build the mended port logic (commit fca65f9, with the tool hook
+of commit 0ddc50f). T31 to T33 ran from the working copy. The patched RTL
+synthesizes to a netlist that differs from T30's well outside the changed
+units, and the netlist update follows it. In T31 it gave an input of a 1.0
+commit unit cell (``remap91719``) another signal of equal function on a
+longer path, and the setup repair of nets of new cells then missed the
+commit unit's ``last_copy`` paths by 44 ps::
+
+   Startpoint: u_commit.walk_hit_offset[230]$_DFF_P_
+   Endpoint: u_commit.last_copy[17][12]$_DFFE_PP_
+   ...  _157475_/Y (OR2x2) -> remap79254/Y (INVx2) -> remap91719/Y (AND3x2) ...
+                                -43.97   slack (VIOLATED)
+
+T32 restored that input in the stage and met timing, but the one path
+reset synchronizer was placed at the egress end of the south edge (x = 461
+um), far from the ingress and ``chk_lost``, and ``u_lost.waiting`` missed by
+31 ps after routing, which started a routed repair round. Every round pads
+the ends that meet hold by under the margin (451 buffers). T33 registers the synchronizer's output at the
+ingress and in ``chk_lost``, which closed the fabric paths. Its synthesis
+placed a new inverter into a commit unit path instead, which the stage's
+repair met, but a 0.3 ps miss after routing started a round that padded 467
+ends again. The restore step found nothing to restore there and was
+dropped. T34 has the routed repair mend only hold that fails (a margin just
+under zero), and its round fixed the 0.3 ps by one pin swap.
+
+The cells that T34 adds are 142 flops (103 on scan chains, 39 synchronizer
+stages off them), 567 gates of the patched netlist, 350 buffers of design
+and setup repair and 42 buffers on scan inputs for hold, 1,101 in all, and
+it removes 48. Chain 47 has 1,104 flops and chain 50 338.
 
 4. Checks and sign-off
 ======================

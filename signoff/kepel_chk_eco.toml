@@ -231,23 +231,25 @@ reason = "register addresses are byte addresses of 32-bit words, and the interfa
 start  = "build/kepel_chk/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The new flops of the lost-object count and of the path reset copies
-# join the fabric and reference trees. The cells below are gates and
-# buffers of the 1.0 netlist that the new netlist no longer uses, which
-# the ECO swept (its stage report 10_eco_cells.rpt lists them).
+# join the fabric and reference trees on leaf buffers of their own
+# (eco_clkbuf_*), fed from the parent nets of the nearest 1.0 leaves.
+# The cells below are gates and buffers of the 1.0 netlist that the new
+# netlist no longer uses, which the ECO swept (its stage report
+# 10_eco_cells.rpt lists them).
 except = ["u_lost.*", "u_regs.u_lost_sync.*", "u_regs.lost_*",
           "u_fab_path_sync.*", "u_egress.desc_write_gray_late*",
-          "u_ingress.path_run*", "_111513_", "_129633_", "_129634_",
-          "_129792_", "_134903_", "_134904_", "_136915_", "_137079_",
-          "_137909_", "_143317_", "_143318_", "_143319_", "_143320_",
-          "_143321_", "_143322_", "_143323_", "_143324_", "_143325_",
-          "_143392_", "_144096_", "_145761_", "_147565_", "_150644_",
-          "_151724_", "_151726_", "_151727_", "_151729_", "_151730_",
-          "_152027_", "_152028_", "_152030_", "_152032_", "_152035_",
-          "_152036_", "_152668_", "_152670_", "_152671_", "_155116_",
-          "_155117_", "_155236_", "_155756_", "_157333_", "rebuffer3491",
-          "rebuffer33728", "rebuffer33729", "rebuffer36521", "rebuffer37641",
-          "rebuffer50031"]
-reason = "new flops on the clock trees, and 1.0 cells left without use by the new netlist and swept by the ECO"
+          "u_ingress.path_run*", "eco_clkbuf_*", "_111513_", "_129633_",
+          "_129634_", "_129792_", "_134903_", "_134904_", "_136915_",
+          "_137079_", "_137909_", "_143317_", "_143318_", "_143319_",
+          "_143320_", "_143321_", "_143322_", "_143323_", "_143324_",
+          "_143325_", "_143392_", "_144096_", "_145761_", "_147565_",
+          "_150644_", "_151724_", "_151726_", "_151727_", "_151729_",
+          "_151730_", "_152027_", "_152028_", "_152030_", "_152032_",
+          "_152035_", "_152036_", "_152668_", "_152670_", "_152671_",
+          "_155116_", "_155117_", "_155236_", "_155756_", "_157333_",
+          "rebuffer3491", "rebuffer33728", "rebuffer33729", "rebuffer36521",
+          "rebuffer37641", "rebuffer50031"]
+reason = "new flops and their leaf buffers on the clock trees, and 1.0 cells left without use by the new netlist and swept by the ECO"
 
 # ----------------------------------------------------------------------
 # Targets of the ECO
