@@ -23,11 +23,12 @@ The figures in these notes come from the routed runs T26 (top) and E7
 (engine), and each names the run or check that gave it. Both levels are
 signed off (runs S19 and S20) and released as 1.0 at commit 2c727a8
 (release runs S22 and S23), and section 10 lists the known limits.
-Release 1.1, not yet released, changes the top by an ECO (layout T34) that
+Release 1.1, not yet released, changes the top by an ECO (layout T35) that
 keeps T26's outline, pins, placement, clock tree and power grid and adds
 ``LOST_COUNT``. Its hand-off views come from ``make handoff
 TOP_DIR=build/kepel_chk_eco``, and its LEF is byte for byte that of T26.
-Figures that the ECO changes name T34 or its sign-off run S28.
+Figures that the ECO changes name T35, or the sign-off runs S28 (of T34) and
+S29 (of T35, ended before all its checks reported).
 
 .. figure:: images/kepel_chk_T26_layout.png
    :width: 600
@@ -447,7 +448,7 @@ run and on the top alone, with 21.1 ps of hold to spare at the fast corner
 Scan shifts at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, which
 bypass the PLL, so every chain runs on the reference clock. The 51 chains
 map to the ports as below. Each chain holds flops of one clock domain only
-and needs no lockup latch. The flop counts are those of runs T34 (the top
+and needs no lockup latch. The flop counts are those of runs T35 (the top
 of release 1.1) and E7.
 
 ========  ===============================================================  ==============================

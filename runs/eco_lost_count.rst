@@ -100,7 +100,9 @@ T32    working  1,614        53          0          +1.3, +10.6     the commit i
 T33    working  1,568        48          0          +0.4, +10.6     ingress and lost count register the path reset
                                                                     copy; 467 hold buffers after a 0.3 ps miss
 T34    fca65f9  1,101        48          0          +0.4, +9.1      routed repair mends only failing hold; sign-off
-                                                                    S28
+                                                                    S28: clock slew 217 ps at one fabric leaf
+T35    6ff753c  1,098        48          0          +3.0, +9.1      new flops on leaf buffers of their own; sign-off
+                                                                    S29
 =====  =======  ===========  ==========  =========  ==============  ===============================================
 
 Slack is the flow's setup and hold after the routed repair, on its own
@@ -145,60 +147,82 @@ ends again. The restore step found nothing to restore there and was
 dropped. T34 has the routed repair mend only hold that fails (a margin just
 under zero), and its round fixed the 0.3 ps by one pin swap.
 
-The cells that T34 adds are 142 flops (103 on scan chains, 39 synchronizer
-stages off them), 567 gates of the patched netlist, 350 buffers of design
-and setup repair and 42 buffers on scan inputs for hold, 1,101 in all, and
-it removes 48. Chain 47 has 1,104 flops and chain 50 338.
+S28 signed off T34 and failed one check: clocks read 217 ps of clock slew
+at the sinks of fabric leaf ``clknet_leaf_50_fab_clk`` against 60 ps at the
+typical corner (50 of 25,496 clock pins over). The stage had hung each new
+flop on the nearest leaf of its tree, which put 50 of them on that leaf
+(67 sinks, where the 1.0 tree gives a fabric leaf at most 19). With each
+leaf held to 19 sinks, the new flops of ``chk_lost`` went to leaves farther
+away and still read up to 190 ps at the slow corner (a build of the working copy). T35 gives
+the new flops leaf buffers of their own, as the tree builder would: groups
+of at most 16 flops within 30 um (the top's clock cluster settings), each
+on a buffer like the nearest leaf's, fed from that leaf's parent net. No
+new flop's clock pin then exceeds 60 ps even at the slow corner; the
+fullest input is that of a new leaf buffer, 81 ps at the slow corner,
+against up to 131 ps at inputs of 1.0 clock buffers that sign-off passes
+at the typical corner.
+
+The cells that T35 adds are 142 flops (103 on scan chains, 39 synchronizer
+stages off them), 567 gates of the patched netlist, 14 leaf buffers, 333
+buffers of design and setup repair and 42 buffers on scan inputs for hold,
+1,098 in all, and it removes the same 48 cells as T34. Chain 47 has 1,104
+flops and chain 50 338.
 
 4. Checks and sign-off
 ======================
 
-On T30 the checks below ran, each on the build of commit bbaf222 that a
-clean clone's CI steps had made.
+On T35 the checks below ran, each on the build of commit 6ff753c. The CI
+steps on a clean clone of that commit rebuilt the T35 DEF byte for byte
+(22 of 22 steps passed in 72 minutes, on five processors).
+An earlier clean clone of commit fca65f9 had passed 22 of 22 in 50 minutes
+and rebuilt the T34 DEF byte for byte.
 
 ================================  ==============================================================
 Check                             Result
 ================================  ==============================================================
 Equivalence with the patched RTL  EQUIVALENT (eqcheck, scan_en held 0, scan outputs removed)
-Scan shift, all 51 chains         PASS; chain 47 has 1,102 flops, chain 50 338
+Scan shift, all 51 chains         PASS; chain 47 has 1,104 flops, chain 50 338
 Reset simulation                  PASS
-Flat timing                       PASS; +4.0 ps setup (1.0: +7.6), +9.0 ps hold (1.0: +5.2)
-PLL timing and halo               PASS; least hold +21.2 ps, no cell or foreign net in the halo
-Partition budgets                 FAIL; scan_out at the slow corner -0.5 ps (1.0: +0.4 ps)
-Clock report                      fab_clk register skew 59.1 ps slow (1.0: 19.3 ps)
+Flat timing                       PASS; +3.2 ps setup (1.0: +7.6), +9.1 ps hold (1.0: +5.2)
+PLL timing and halo               PASS; least hold +21.1 ps, no cell or foreign net in the halo
+Partition budgets                 FAIL; scan_out at the slow corner -0.4 ps of its share (listed)
+Clock report                      fab_clk register skew 44.0 ps slow (1.0: 19.3 ps)
 Layout and floorplan checks       PASS
 Hand-off views                    40 of 40; LEF byte for byte that of T26
 ================================  ==============================================================
 
-The whole sign-off run S26 (``signoff run signoff/kepel_chk_eco.toml -j
-8``) had passed 21 checks, none failed, when this record was written. Its
-lines so far read::
+The scan_out share was met on T26 (by 0.4 ps) and on T34, and is missed on
+T35 by 0.4 ps, while the path itself has 89.7 ps of slack. Its cause has
+not been traced, and the row stands in signoff/pending. The fabric clock's
+register skew rose with the new flops' own leaf buffers, whose latency
+differs from that of the 1.0 leaves; timing meets.
 
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  crossings    9 of 9 items passed, 511 s
-   PASS  frozen       7 of 7 items passed, 616 s
-   PASS  equiv        6 of 6 items passed, 650 s
-   PASS  bench        16 of 16 items passed, 912 s
-   PASS  coverage     4 of 4 items passed, 1774 s
-   PASS  slack        48 of 48 items passed, 2534 s
-   PASS  gatesim      24 of 24 items passed, 2935 s
-   PASS  lvs          7 of 7 items passed, 3105 s
-
-The other passed checks are rebuilt, design, size, structure, placement,
-rtl, grid, electrical, parasitics, corners, power and macros; antenna does
-not apply. Mutants, routing, IR drop, DRC, the clock and constraint
-checks, the goals, the levels and the record had not reported. Its timing
-reports give +16.7 ps of setup at the slow corner (1.0: +16.7 ps) and
-+8.4 ps of hold at the fast corner (1.0: +1.3 ps, the scan path that now
-has a buffer), in both modes, against the ECO's goal of 5 ps.
+S27, the engine's release run on E7 with the build of commit fca65f9,
+passed all 29 checks (mutants 26 of 30 and 19 of 20 control, static drop
+0.73%). S28, the whole run of T34, passed 30 checks and failed clocks on
+the slew of one fabric leaf (section 3). S29, the whole run of T35 at ten
+jobs, was ended 50 minutes in by the machine's out-of-memory killer, which
+took the sign-off command's process (24.6 GB) while the CI steps, a second
+sign-off run and the own checks shared the machine. It had passed 20 checks
+with none failed: lock, rebuilt, design, size, structure, equiv, placement,
+bench, crossings, frozen, rtl, coverage, electrical, parasitics, slack,
+corners, gatesim, power, grid and macros. LVS, routing, mutants, DRC, IR
+drop, clocks, sdc, constrained, exceptions, levels, goals and record did
+not report, so T35 is not signed off. The table below takes S29's figures
+from its slack check. S28's record of T34 stands in runs/signoff.csv.
 
 Before and after the ECO, in sign-off:
 
-==================  ===============  ===============
-Figure              1.0 (S20, T26)   1.1 (S26, T30)
-==================  ===============  ===============
-Setup, slow         +16.7 ps         +16.7 ps
-Hold, fast          +1.3 ps          +8.4 ps
-Cells, routed       152,197          153,198
-Scan flops          25,184           25,285
-==================  ===============  ===============
+==================  ===============  ===============  ===============
+Figure              1.0 (S20, T26)   1.1 (S28, T34)   1.1 (S29, T35)
+==================  ===============  ===============  ===============
+Setup, slow         +16.7 ps         +10.5 ps         +13.0 ps
+Hold, fast          +1.3 ps          +7.8 ps          +8.4 ps
+Cells, routed       152,197          153,250          153,247
+Scan flops          25,184           25,287           25,287
+==================  ===============  ===============  ===============
+
+The worst setup path of T34 and T35 is the commit unit's ``last_copy[14][9]``
+to ``last_copy[18][4]``, through an inverter that the netlist update added
+(section 3). The worst hold path of T35 is a scan path in the egress
+(``desc_storage[14][42]`` to ``desc_storage[6][86]``).

@@ -60,6 +60,7 @@ macros. The records beside this file give cause and fix.
    T32    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,758      n/a         eco_lost_count.rst
    T33    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,717      n/a         eco_lost_count.rst
    T34    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,250      21,801      eco_lost_count.rst
+   T35    kepel_chk   ECO, GDS        0.0        0.00        met       none      0          153,247      21,804      eco_lost_count.rst
    =====  ==========  ==============  =========  ==========  ========  ========  =========  ===========  ==========  ========================
 
 From run E3 on, WNS and TNS are the worst over every clock at the slow
@@ -103,7 +104,10 @@ The function runs of the sign-off command are listed in the table below.
    S23    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit 2c727a8
    S24    chk_engine  whole, on E7             SIGNOFF PASS; 29 passed, commit cf6c457, engine of release 1.1
    S25    kepel_chk   whole, on T27            stopped; frozen placement failed (29 cells a site off), 21 others passed
-   S26    kepel_chk   whole, on T30            see eco_lost_count.rst; setup +16.7 ps, hold +8.4 ps, frozen passed
+   S26    kepel_chk   whole, on T30            stopped at the end of a session; 21 passed, none failed
+   S27    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit fca65f9
+   S28    kepel_chk   whole, on T34            SIGNOFF FAIL; 30 passed, clocks failed (clock slew 217 ps)
+   S29    kepel_chk   whole, on T35            ended by the out-of-memory killer; 20 passed, none failed
    =====  ==========  =======================  ===========================================
 
 The CI steps were run on a clean clone of commit 95d7b64 with an empty home
