@@ -160,7 +160,11 @@ on a buffer like the nearest leaf's, fed from that leaf's parent net. No
 new flop's clock pin then exceeds 60 ps even at the slow corner; the
 fullest input is that of a new leaf buffer, 81 ps at the slow corner,
 against up to 131 ps at inputs of 1.0 clock buffers that sign-off passes
-at the typical corner.
+at the typical corner. A timing session at the typical corner on the flow's
+extraction, with a 60 ps limit on clock paths, finds 50 register clock pins
+over it on T34 (up to 221.9 ps at ``u_lost.fresh[0]``, where S28 read 217.0
+ps) and none on T35. That session is not a committed check, and sign-off
+has not yet read T35's clock slew.
 
 The cells that T35 adds are 142 flops (103 on scan chains, 39 synchronizer
 stages off them), 567 gates of the patched netlist, 14 leaf buffers, 333
