@@ -201,7 +201,7 @@ not been traced, and the row stands in signoff/pending. The fabric clock's
 register skew rose with the new flops' own leaf buffers, whose latency
 differs from that of the 1.0 leaves; timing meets.
 
-S27, the engine's release run on E7 with the build of commit fca65f9,
+S27, the engine's release run on E7 with the build of commit 9b3aa98,
 passed all 29 checks (mutants 26 of 30 and 19 of 20 control, static drop
 0.73%). S28, the whole run of T34, passed 30 checks and failed clocks on
 the slew of one fabric leaf (section 3). S29, the whole run of T35 at ten

@@ -105,7 +105,7 @@ The function runs of the sign-off command are listed in the table below.
    S24    chk_engine  whole, on E7             SIGNOFF PASS; 29 passed, commit cf6c457, engine of release 1.1
    S25    kepel_chk   whole, on T27            stopped; frozen placement failed (29 cells a site off), 21 others passed
    S26    kepel_chk   whole, on T30            stopped at the end of a session; 21 passed, none failed
-   S27    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit fca65f9
+   S27    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit 9b3aa98
    S28    kepel_chk   whole, on T34            SIGNOFF FAIL; 30 passed, clocks failed (clock slew 217 ps)
    S29    kepel_chk   whole, on T35            ended by the out-of-memory killer; 20 passed, none failed
    =====  ==========  =======================  ===========================================
