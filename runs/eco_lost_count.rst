@@ -196,8 +196,18 @@ Hand-off views                    40 of 40; LEF byte for byte that of T26
 ================================  ==============================================================
 
 The scan_out share was met on T26 (by 0.4 ps) and on T34, and is missed on
-T35 by 0.4 ps, while the path itself has 89.7 ps of slack. Its cause has
-not been traced, and the row stands in signoff/pending. The fabric clock's
+T35 by 0.4 ps, while the path itself has 89.7 ps of slack. The path from
+``u_engine0/scan_out[0]`` to the port ``scan_out[0]`` runs through the
+same twelve buffers as on T26, and its nets extract the same (within
+0.001 fF). The core clock reaches ``u_engine0/clk`` 0.8 ps later at the slow
+corner (178.7 ps on T26, 179.5 ps on T35, ``make clock-report``), and the
+register arrivals of the core clock move by 0.7 to 0.9 ps with it. Two
+nets of the tree below the PLL output, ``clknet_1_0__f__028683_`` and
+``clknet_leaf_0__028683_``, are routed in T35's DEF exactly as in T26's,
+but extract 0.33 and 0.31 fF more: 25 new nets of the ECO and 15 rerouted
+ones run beside them on the same layers, within 0.2 um (a DEF comparison
+read for this note, not a project check). The row stands in
+signoff/pending. The fabric clock's
 register skew rose with the new flops' own leaf buffers, whose latency
 differs from that of the 1.0 leaves; timing meets.
 

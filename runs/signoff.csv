@@ -37,17 +37,17 @@ kepel_chk-eco,bench_bytes_per_kcycle,44927
 kepel_chk-eco,bench_cycles,37140
 kepel_chk-eco,bench_positions,16
 kepel_chk-eco,bytes_per_kcycle_per_position,2807.94
-kepel_chk-eco,cell_area_um2,21801.2
+kepel_chk-eco,cell_area_um2,21803.6
 kepel_chk-eco,core_area_um2,241193
 kepel_chk-eco,die_area_um2,243377
 kepel_chk-eco,die_aspect,1.59227
 kepel_chk-eco,excepted_endpoints,2096
 kepel_chk-eco,exceptions,18
-kepel_chk-eco,hold_slack_ns,0.007799
+kepel_chk-eco,hold_slack_ns,0.008361
 kepel_chk-eco,max_delays_ns,0.709
 kepel_chk-eco,period_ns,10
-kepel_chk-eco,power_mw,646.156
-kepel_chk-eco,setup_slack_ns,0.010475
+kepel_chk-eco,power_mw,646.235
+kepel_chk-eco,setup_slack_ns,0.013021
 kepel_chk-eco,synth_cells,91436
 kepel_chk-eco,timed_endpoints,115444
-kepel_chk-eco,wire_length_um,1.82131e+06
+kepel_chk-eco,wire_length_um,1.82146e+06
