@@ -27,8 +27,8 @@ Release 1.1, not yet released, changes the top by an ECO (layout T35) that
 keeps T26's outline, pins, placement, clock tree and power grid and adds
 ``LOST_COUNT``. Its hand-off views come from ``make handoff
 TOP_DIR=build/kepel_chk_eco``, and its LEF is byte for byte that of T26.
-Figures that the ECO changes name T35, or the sign-off runs S28 (of T34) and
-S29 (of T35, ended before all its checks reported).
+Figures that the ECO changes name T35 or its sign-off run S30, which gave
+SIGNOFF PASS.
 
 .. figure:: images/kepel_chk_T26_layout.png
    :width: 600
@@ -428,6 +428,12 @@ All figures are in ps. Every group is within its share at the fast corner
 and in the shift mode, and at the slow corner every group is within its
 share too, so an engine rebuilt to use its whole inside share keeps these
 paths. The flat setup slack is that of the worst path through the group.
+On the release 1.1 top T35 the ``scan_out`` group takes 425.9 ps at the slow
+corner, 0.4 ps over its share (flat setup 89.7 ps): its path is that of T26,
+and the core clock reaches ``u_engine0`` 0.8 ps later, because two nets of
+the clock tree extract 0.3 fF more beside new nets of the ECO. An engine
+rebuilt to use its whole inside share would need that 0.4 ps back at the
+top.
 On runs T20 and E6 four groups were over their share (``seg_`` inputs by
 18.0 ps, ``lst_`` outputs by 8.3 ps, ``rst_n`` by 49.9 ps, ``scan_out`` by
 70.0 ps), on T22 one (``scan_out``, 6.8 ps), and on T25 one (``rst_n``,

@@ -102,7 +102,7 @@ T33    working  1,568        48          0          +0.4, +10.6     ingress and 
 T34    fca65f9  1,101        48          0          +0.4, +9.1      routed repair mends only failing hold; sign-off
                                                                     S28: clock slew 217 ps at one fabric leaf
 T35    6ff753c  1,098        48          0          +3.0, +9.1      new flops on leaf buffers of their own; sign-off
-                                                                    S29
+                                                                    S29 ended early, S30 SIGNOFF PASS
 =====  =======  ===========  ==========  =========  ==============  ===============================================
 
 Slack is the flow's setup and hold after the routed repair, on its own
@@ -163,8 +163,9 @@ against up to 131 ps at inputs of 1.0 clock buffers that sign-off passes
 at the typical corner. A timing session at the typical corner on the flow's
 extraction, with a 60 ps limit on clock paths, finds 50 register clock pins
 over it on T34 (up to 221.9 ps at ``u_lost.fresh[0]``, where S28 read 217.0
-ps) and none on T35. That session is not a committed check, and sign-off
-has not yet read T35's clock slew.
+ps) and none on T35. That session is not a committed check. Sign-off S30
+then read T35's clock slew: at most 44.0 ps at the typical corner
+(``u_clkrst.u_core_path_rst.rst_n``), none of 25,496 clock pins over 60 ps.
 
 The cells that T35 adds are 142 flops (103 on scan chains, 39 synchronizer
 stages off them), 567 gates of the patched netlist, 14 leaf buffers, 333
@@ -184,7 +185,7 @@ and rebuilt the T34 DEF byte for byte.
 ================================  ==============================================================
 Check                             Result
 ================================  ==============================================================
-Equivalence with the patched RTL  EQUIVALENT (eqcheck, scan_en held 0, scan outputs removed)
+Equivalence with the patched RTL  EQUIVALENT (equivalence check, scan_en held 0, scan outputs removed)
 Scan shift, all 51 chains         PASS; chain 47 has 1,104 flops, chain 50 338
 Reset simulation                  PASS
 Flat timing                       PASS; +3.2 ps setup (1.0: +7.6), +9.1 ps hold (1.0: +5.2)
@@ -217,21 +218,40 @@ passed all 29 checks (mutants 26 of 30 and 19 of 20 control, static drop
 the slew of one fabric leaf (section 3). S29, the whole run of T35 at ten
 jobs, was ended 50 minutes in by the machine's out-of-memory killer, which
 took the sign-off command's process (24.6 GB) while the CI steps, a second
-sign-off run and the own checks shared the machine. It had passed 20 checks
-with none failed: lock, rebuilt, design, size, structure, equiv, placement,
-bench, crossings, frozen, rtl, coverage, electrical, parasitics, slack,
-corners, gatesim, power, grid and macros. LVS, routing, mutants, DRC, IR
-drop, clocks, sdc, constrained, exceptions, levels, goals and record did
-not report, so T35 is not signed off. The table below takes S29's figures
-from its slack check. S28's record of T34 stands in runs/signoff.csv.
+sign-off run and the own checks shared the machine; it had passed 20 checks
+with none failed.
+
+S30 is the whole run of T35 again, ``signoff run signoff/kepel_chk_eco.toml
+-j 10 --record``, with the build of commit 6ff753c (the inputs of every
+stage unchanged to commit b6d113c) and nothing else on the machine. It
+took 1 hour 47 minutes and gave SIGNOFF PASS: 31 checks passed, antenna
+(no rules in the kit), faults (none listed) and record (written, not
+compared) not applicable. It wrote the figures of kepel_chk-eco in
+runs/signoff.csv. An excerpt of its output::
+
+   PASS  frozen       7 of 7 items passed, 561 s
+   PASS  slack        48 of 48 items passed, 1990 s
+   PASS  lvs          7 of 7 items passed, 2566 s
+   PASS  mutants      2 of 2 items passed, 3760 s
+   PASS  routing      6 of 6 items passed, 4370 s
+   PASS  drc          3 of 3 items passed, 4956 s
+   PASS  clocks       22 of 22 items passed, 5771 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS kepel_chk-eco: 31 passed; not applicable: antenna, faults, record
+
+Its report gives a static drop of 1.72% on VDD, 1.76% on VSS (at most 2%)
+and 1.19% on the PLL's supply, mutants 29 of 30 and 17 of 20 control (the
+same survivors 5, 93, 96 and 109 as at 1.0, runs/mutants.rst), no router
+or deck marker, and a clock slew of at most 44.0 ps at the typical corner.
 
 Before and after the ECO, in sign-off:
 
 ==================  ===============  ===============  ===============
-Figure              1.0 (S20, T26)   1.1 (S28, T34)   1.1 (S29, T35)
+Figure              1.0 (S20, T26)   1.1 (S28, T34)   1.1 (S30, T35)
 ==================  ===============  ===============  ===============
 Setup, slow         +16.7 ps         +10.5 ps         +13.0 ps
 Hold, fast          +1.3 ps          +7.8 ps          +8.4 ps
+Clock slew, typ.    not recorded     217.0 ps         44.0 ps
 Cells, routed       152,197          153,250          153,247
 Scan flops          25,184           25,287           25,287
 ==================  ===============  ===============  ===============

@@ -108,6 +108,7 @@ The function runs of the sign-off command are listed in the table below.
    S27    chk_engine  release, on E7           SIGNOFF PASS; 29 passed, release bars, commit 9b3aa98
    S28    kepel_chk   whole, on T34            SIGNOFF FAIL; 30 passed, clocks failed (clock slew 217 ps)
    S29    kepel_chk   whole, on T35            ended by the out-of-memory killer; 20 passed, none failed
+   S30    kepel_chk   whole, on T35            SIGNOFF PASS; 31 passed, setup +13.0 ps, hold +8.4 ps, --record
    =====  ==========  =======================  ===========================================
 
 The CI steps were run on a clean clone of commit 95d7b64 with an empty home
