@@ -27,8 +27,8 @@ Release 1.1, not yet released, changes the top by an ECO (layout T35) that
 keeps T26's outline, pins, placement, clock tree and power grid and adds
 ``LOST_COUNT``. Its hand-off views come from ``make handoff
 TOP_DIR=build/kepel_chk_eco``, and its LEF is byte for byte that of T26.
-Figures that the ECO changes name T35 or its sign-off run S30, which gave
-SIGNOFF PASS.
+Figures that the ECO changes name T35 or its sign-off run S30; S30 and the
+release run S31 gave SIGNOFF PASS.
 
 .. figure:: images/kepel_chk_T26_layout.png
    :width: 600

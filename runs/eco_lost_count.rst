@@ -244,6 +244,30 @@ and 1.19% on the PLL's supply, mutants 29 of 30 and 17 of 20 control (the
 same survivors 5, 93, 96 and 109 as at 1.0, runs/mutants.rst), no router
 or deck marker, and a clock slew of at most 44.0 ps at the typical corner.
 
+S31 is the release run of the changed top, ``signoff run
+signoff/kepel_chk_eco.toml -j 10 --release``, started at commit f87e32a
+(S30's record committed) on the same build, with nothing else on the
+machine. It took 1 hour 36 minutes and gave SIGNOFF PASS with 32 checks:
+the 31 of S30, each with the same figures (only the bench's run time
+differs), and record, which found every
+main figure within its tolerance of runs/signoff.csv. Antenna and faults
+were not applicable, as in S30. An excerpt of its output::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 640 s
+   PASS  slack        48 of 48 items passed, 1244 s
+   PASS  mutants      2 of 2 items passed, 3955 s
+   PASS  drc          3 of 3 items passed, 5110 s
+   PASS  ir           3 of 3 items passed, 5737 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kepel_chk-eco: 32 passed; not applicable: antenna, faults
+
+S30 and S31 ran in the working copy's build, not in a clean clone as the
+release runs of 1.0 did; the CI steps on a clean clone of commit 6ff753c
+rebuilt the T35 DEF byte for byte, and ``make signoff`` has not run as a
+whole on a clean checkout for release 1.1.
+
 Before and after the ECO, in sign-off:
 
 ==================  ===============  ===============  ===============

@@ -109,6 +109,7 @@ The function runs of the sign-off command are listed in the table below.
    S28    kepel_chk   whole, on T34            SIGNOFF FAIL; 30 passed, clocks failed (clock slew 217 ps)
    S29    kepel_chk   whole, on T35            ended by the out-of-memory killer; 20 passed, none failed
    S30    kepel_chk   whole, on T35            SIGNOFF PASS; 31 passed, setup +13.0 ps, hold +8.4 ps, --record
+   S31    kepel_chk   release, on T35          SIGNOFF PASS; 32 passed, release bars, commit f87e32a
    =====  ==========  =======================  ===========================================
 
 The CI steps were run on a clean clone of commit 95d7b64 with an empty home
