@@ -180,7 +180,9 @@ On T35 the checks below ran, each on the build of commit 6ff753c. The CI
 steps on a clean clone of that commit rebuilt the T35 DEF byte for byte
 (22 of 22 steps passed in 72 minutes, on five processors).
 An earlier clean clone of commit fca65f9 had passed 22 of 22 in 50 minutes
-and rebuilt the T34 DEF byte for byte.
+and rebuilt the T34 DEF byte for byte. A clean clone of commit bd42fb2 (S31's
+records committed) passed 22 of 22 in 50 minutes with an empty home folder,
+and rebuilt the DEFs of E7, T26 and T35 byte for byte.
 
 ================================  ==============================================================
 Check                             Result
